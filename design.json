@@ -59,7 +59,9 @@
    "tb/vfa_tb_monitor.sv",
    "tb/vfa_tb.sv"
   ],
-  "inc": [],
+  "inc": [
+   "tb"
+  ],
   "data": [
    "tests/cases/frame_entries.hex",
    "tests/cases/frame_expected.hex"
@@ -67,18 +69,18 @@
   "seconds": 40,
   "timescale": "1ns/1ps",
   "plusargs": [
-   "+test=workload",
+   "+test=workload +sram_fill=unknown",
    "+test=vectors",
    "+test=stalls",
    "+test=host_loss",
    "+test=host_clock",
-   "+test=resets",
+   "+test=resets +sram_fill=unknown",
    "+test=reset_sweep +seed=1",
    "+test=line",
    "+test=underrun",
-   "+test=flush",
    "+test=queue_full",
-   "+test=registers"
+   "+test=registers",
+   "+test=same_cycle"
   ]
  },
  "spec": "doc/spec.rst",

@@ -85,9 +85,11 @@ Requests sampled with ``ofec_ready`` low are ignored.
 
 The APB3 slave has no wait states. ``apb_pready`` is 1 in every access phase
 once the register file is out of reset, and 0 while it is in reset, so no
-access completes then. Read data and ``apb_pslverr`` are registered at the end of
-the setup phase and driven from flops in the access phase, so a read returns
-the register as it was at the end of the setup phase. An access to an
+access completes then. Read data and ``apb_pslverr`` are registered at the edge
+that ends the setup phase and driven from flops in the access phase, so a read
+returns the register as it was just before that edge. A change made by the
+same edge is not seen. A write takes effect at the edge that ends its access
+phase. An access to an
 address that is not in the register map, or that is not a multiple of 4,
 completes with ``apb_pslverr`` high, returns 0 and writes nothing. A write to a
 read-only register completes with ``apb_pslverr`` high and changes nothing.
@@ -129,14 +131,21 @@ Offset   Name              Access  Reset        Description
 =======  ================  ======  ===========  ==============================
 
 RC registers are cleared by a write of any value. Counters saturate at
-0xFFFF. An event shows in IRQ_STATUS and in its counter 2 to 3 clk_apb cycles
-after it occurs in its own clock.
+0xFFFF.
+
+Events and status bits reach clk_apb through two-flop synchronisers. Counting
+from the clk_core or clk_host edge at which the source changes (for
+``line_up``, from the pin change), the k-th rising edge of clk_apb after it is
+called P(k) in this document. A STATUS bit changes at P(2), and an event sets
+its IRQ_STATUS bit and counts at P(3). Each is one edge later when the first
+synchroniser flop misses the change. An underrun and a line-down event occur
+at the clk_core edge at which ``ofec_ready`` falls.
 
 2.2 STATUS
 ----------
 
 The STATUS bits are listed in the following table. Each is synchronised into
-clk_apb and may lag its source by up to 4 clk_apb cycles.
+clk_apb and changes at P(2) after its source (section 2.1).
 
 =====  ==================  ===================================================
 Bit    Name                Description
@@ -169,11 +178,16 @@ Bit    Name        Event
 --------------------------
 
 CTRL.ENABLE reaches clk_core and clk_host through synchronisers. START_LEVEL
-and OH0 to OH3 are copied into clk_core and clk_host by a handshake that
-starts at every write to one of them and takes at most 8 cycles of the slower
-of clk_apb and the destination clock. A multiframe word takes the OH values
-held at the start of its row, so a row never carries a mix of old and new
-words. A START_LEVEL write above 40 stores 40, and a write of 0 stores 1.
+and OH0 to OH3 are copied into clk_core as one word, and START_LEVEL into
+clk_host, by handshakes that repeat without pause (every 4 clk_apb cycles
+with the nominal clocks). Each copy carries the register values of the
+clk_apb edge at which it starts, not counting a write made by that edge,
+and is held still until it is acknowledged.
+A write therefore reaches the destination within 8 cycles of the slower of
+clk_apb and the destination clock, whether or not a copy is in flight. A
+multiframe word takes the OH values held at the start of its row, so a row
+never carries a mix of old and new words. A START_LEVEL write above 40 stores
+40, and a write of 0 stores 1.
 
 2.5 Level snapshot
 ------------------
@@ -182,31 +196,169 @@ FIFO_LEVEL is the number of entries held, as seen on the read side. It is a
 snapshot taken by a handshake with clk_core that repeats continuously, so a
 read returns a value not older than 1 us.
 
-3. Simultaneous Events
+3. Concurrent Requests
 ======================
 
-Where two requests meet on one address or resource in one cycle, the outcome
-is fixed as in the following table.
+3.1 Rules
+---------
 
-==============================================  ================================
-Case                                            Outcome
-==============================================  ================================
-write to a counter in the cycle its event       the counter reads 1 afterwards
-arrives                                         (clear, then count)
-W1C write to an IRQ_STATUS bit in the cycle     the bit stays set
-its event arrives
-counter at 0xFFFF and a new event               stays 0xFFFF
-FIFO full and a read in the same cycles         the read frees its entry only
-                                                after the write side sees the
-                                                synchronised pointer, so the
-                                                offered entry is dropped
-FIFO empty and a write in the same cycles       the read side sees the entry
-                                                after the pointer synchroniser,
-                                                3 to 5 clk_core cycles later
-flush against a write in the same cycle         the entry is dropped, flush wins
-request in the cycle ``ofec_ready`` falls       accepted, returns no step
-request in the cycle ``ofec_ready`` rises       ignored (ready was low before
-                                                the edge)
-line goes down with a word in flight            the word is not returned;
-                                                ready falls at the next edge
-==============================================  ================================
+Where two requests can meet on one register, port or resource, the outcome is
+fixed as in the tables below, and none of the orders is left free. Edges are
+rising edges. P(k) counts clk_apb edges after an event as in section 2.1, F is
+the clk_core edge at which ``ofec_ready`` falls, and H(k) is the k-th clk_host
+edge after a reset input or ``line_up`` rises, or after the clk_apb edge that
+writes CTRL.ENABLE to 1. An entry is said to be sampled at the clk_host edge at
+which ``host_valid`` is high. Bench runs are named by their plusargs. The
+cases of ``test=same_cycle`` place each request at the edges named in its row.
+
+3.2 Register file
+-----------------
+
+The cases of the register file are listed in the following table.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 40 30
+
+   * - Case
+     - Outcome
+     - Bench case
+   * - Write to a counter whose access phase ends at the edge at which its
+       event counts (P(3))
+     - The counter reads 1 afterwards (cleared, then counted). A write ending
+       at P(2) leaves 0 until P(3) and 1 after it. A write ending at P(4)
+       leaves 0.
+     - ``test=same_cycle``, UNDERRUN_COUNT with writes ending at P(2), P(3)
+       and P(4)
+   * - W1C write to an IRQ_STATUS bit ending at the edge at which its event
+       sets it (P(3))
+     - The bit stays set. A write ending at P(2) clears it until P(3). A write
+       ending at P(4) clears it.
+     - ``test=same_cycle``, UNDERRUN at P(2), P(3) and P(4), LINE_DOWN at P(3)
+       and P(4)
+   * - Read whose setup phase ends at the edge at which the register changes
+     - The old value is returned. A setup phase ending one edge later returns
+       the new value.
+     - ``test=same_cycle``, UNDERRUN_COUNT and IRQ_STATUS at P(3) and P(4),
+       STATUS.READY at P(2) and P(3)
+   * - Event on a counter that holds 0xFFFF
+     - The counter stays at 0xFFFF. The IRQ_STATUS bit is set.
+     - none; 65,535 events do not fit a bench run
+   * - Write to START_LEVEL or OH0 to OH3 while a copy to clk_core or
+       clk_host is in flight
+     - The copy in flight keeps its values. The next copy carries the new
+       value, within the bound of section 2.4. A value that is overwritten
+       before a copy starts never reaches the destination. Rows carry the old
+       or new value of each OH word, and the last written value once it has
+       arrived.
+     - ``test=same_cycle``, two writes to each OH register 2 or 3 cycles
+       apart, at each of the 4 phases of the copy, rows after the line comes
+       back; ``test=registers``, OH words written during traffic. START_LEVEL
+       is not checked at the exact cycle.
+   * - Event whose handshake is open when ``rst_apb_n`` falls, or that occurs
+       while it is low
+     - The event sets its bit and counts once after the reset ends. The
+       line-down caused by the reset itself sets LINE_DOWN when
+       ``ofec_ready`` was high.
+     - ``test=same_cycle``, IRQ_STATUS reads 0x8 after a register reset in
+       traffic
+   * - APB access during ``rst_apb_n``, and in the first cycle after it
+     - ``apb_pready`` is 0, so the access waits. It completes after the reset
+       ends, on the reset values.
+     - ``test=registers``, write held by the reset; ``test=resets``, read in
+       the first cycle after the reset
+
+3.3 Encoder port
+----------------
+
+The cases of the encoder port are listed in the following table.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 40 30
+
+   * - Case
+     - Outcome
+     - Bench case
+   * - Request sampled at F, when ``ofec_ready`` falls after an underrun
+     - Accepted, because ready was high before F. It returns no step and is
+       not counted. The underrun request, sampled at F-1, returns no step. A
+       request sampled at F-2 returns its step at F.
+     - ``test=underrun``, requests at every edge through each fall, each step
+       checked by the monitor
+   * - Request sampled at F-2, F-1 or F, when ``ofec_ready`` falls because the
+       line goes down
+     - None of them returns a step, so the step in flight is dropped. The lane
+       ports hold and ``ofec_sob`` and ``ofec_sor`` stay 0. A request sampled
+       at F-3 returns its step at F-1. Nothing is counted.
+     - ``test=same_cycle``, requests at every edge from F-3 to F+2, ports
+       checked from F to F+3
+   * - Request sampled at the edge at which ``ofec_ready`` rises
+     - Ignored, because ready was low before that edge.
+     - ``test=underrun``, requests at every edge through each rise
+   * - Request during ``rst_core_n``, and in the first cycle after it
+     - Ignored, because ``ofec_ready`` is 0.
+     - ``test=reset_sweep``, random requests in reset; ``test=resets`` and
+       ``test=same_cycle``, request in the first cycle after the reset
+   * - Line goes down while ``ofec_ready`` is already low after an underrun
+     - No LINE_DOWN event. The restart waits for the line.
+     - ``test=line``
+
+3.4 Host port and FIFO
+----------------------
+
+The cases of the host port and the FIFO are listed in the following table. An
+entry that is dropped or discarded is never delivered and never counted,
+except where the table says so.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 40 30
+
+   * - Case
+     - Outcome
+     - Bench case
+   * - Entry sampled while ``rst_host_n`` is low, or at H(1) to H(15) after it
+       rises
+     - Dropped at H(1) to H(8). From H(16) every entry is written. In between,
+       the first entry written starts an unbroken run. Entries sampled before
+       ``rst_host_n`` falls are delivered if the core has read them, and
+       otherwise discarded by the flush. The core underflows until the level
+       reaches START_LEVEL.
+     - ``test=same_cycle``, at four phases of the release; first entry written
+       at H(10) or H(11). ``test=resets``, entry at H(1)
+   * - Entry sampled while ``rst_core_n`` is low, or at H(1) to H(23) after it
+       rises
+     - Written and then discarded by the flush that follows the release, up
+       to H(8). From H(24) every entry is delivered after ``ofec_ready`` rises.
+       In between, the first entry kept starts an unbroken run. If the FIFO
+       fills before the flush, one overflow episode is counted. A reset longer
+       than 83 ns (64 entries at the host rate) in traffic always counts one.
+     - ``test=same_cycle``, at three phases with 30 ns resets, first entry
+       kept at H(13) to H(15), and one 200 ns reset that counts one episode
+   * - Entry sampled while ``rst_apb_n`` is low
+     - Dropped or discarded, because CTRL.ENABLE clears and the line goes
+       down. Entries sampled up to H(1) after CTRL.ENABLE is written to 1 are
+       dropped, and from H(16) every entry is written.
+     - ``test=same_cycle``, first entry written at H(2); ``test=resets``
+   * - Entry sampled during a flush for a line-down (``line_up`` low or
+       CTRL.ENABLE clear)
+     - Dropped. Entries sampled up to H(1) after ``line_up`` rises are
+       dropped, and from H(16) every entry is written.
+     - ``test=same_cycle``, first entry written at H(2); ``test=line``
+   * - Reset or line-down during the flush handshake of an earlier one
+     - Entries are dropped until the later handshake ends. Where the core
+       restarts, it restarts once.
+     - ``test=reset_sweep``, second reset and line-down swept over the
+       handshake
+   * - Entry offered while the write side sees the FIFO full, in the cycle in
+       which the read side frees an entry
+     - Dropped, and an overflow episode starts, because the write side sees a
+       read only through the pointer synchroniser.
+     - ``test=stalls`` checks the start and end of the episode, but not this
+       exact cycle
+   * - Payload word due while the read side sees the FIFO empty, in the cycle
+       in which the write side writes an entry
+     - An error entry is sent and an underflow episode starts, because the
+       read side sees a write only through the pointer synchroniser.
+     - ``test=host_loss`` checks the episode, but not this exact cycle

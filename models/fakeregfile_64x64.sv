@@ -17,11 +17,34 @@ module fakeregfile_64x64 (
 
   logic [63:0] memory [64];
 
-  initial begin
-    for (int i = 0; i < 64; i++) begin
-      memory[i] = '0;
+  // Contents at time zero, chosen by +sram_fill: zero (default), unknown or
+  // random. Unknown gives X in a four-state simulator and random values in a
+  // two-state one, where X does not exist. The unassigned probe tells them
+  // apart, because only a four-state simulator starts it at X.
+  function automatic logic [63:0] fill_word(input string fill, input logic four_state);
+    logic [63:0] word;
+    word = '0;
+    if (fill == "unknown" && four_state) begin
+      word = 'x;
+    end else if (fill == "unknown" || fill == "random") begin
+      word = {$urandom, $urandom};
     end
-    rdata_out = '0;
+    return word;
+  endfunction
+
+  initial begin
+    string fill;
+    logic  probe;
+    if (!$value$plusargs("sram_fill=%s", fill)) begin
+      fill = "zero";
+    end
+    if (fill != "zero" && fill != "unknown" && fill != "random") begin
+      $fatal(1, "fakeregfile_64x64: +sram_fill=%s is not zero, unknown or random", fill);
+    end
+    for (int i = 0; i < 64; i++) begin
+      memory[i] = fill_word(fill, $isunknown(probe));
+    end
+    rdata_out = fill_word(fill, $isunknown(probe));
   end
 
   // Write, masked bits only

@@ -8,8 +8,8 @@ cd "$(dirname "$0")/.."
 
 usage="usage: scripts/check_latency.sh [--limit N] [--cycles N] [--rtl-dir DIR]
   --limit N      latency limit in core cycles (default 176)
-  --cycles N     measured window after the first request (default 16384,
-                 two multiframes)
+  --cycles N     window after the first accepted request (default 16384,
+                 two multiframes); every FIFO read up to its end is measured
   --rtl-dir DIR  design files from DIR in place of rtl/
   LATENCY_SECONDS limits each simulation (default 900)"
 

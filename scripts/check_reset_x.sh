@@ -6,24 +6,27 @@
 set -uo pipefail
 cd "$(dirname "$0")/.."
 
-usage="usage: scripts/check_reset_x.sh [--rtl-dir DIR | --netlist FILE] [--out DIR]
-  --rtl-dir DIR   design files from DIR in place of rtl/ (a copy with a seeded fault)
-  --netlist FILE  a netlist of vihren_fa in place of the RTL, from synthesis
-                  or written from a database with a clock tree
-  --out DIR       build folder, emptied first (default under build/reset_x)
+usage="usage: scripts/check_reset_x.sh [--rtl-dir DIR | --netlist FILE] [--sram-fill MODE] [--out DIR]
+  --rtl-dir DIR     design files from DIR in place of rtl/ (a copy with a seeded fault)
+  --netlist FILE    a netlist of vihren_fa in place of the RTL, from synthesis
+                    or written from a database with a clock tree
+  --sram-fill MODE  macro contents at time zero: zero, or unknown (X, the default)
+  --out DIR         build folder, emptied first (default under build/reset_x)
   RESET_X_SECONDS limits each simulation (600 s for RTL, 1800 s for a netlist)"
 
 rtl_dir=rtl
 netlist=""
+sram_fill=unknown
 out=""
 while [ $# -gt 0 ]; do
     case "$1" in
-        --rtl-dir|--netlist|--out)
+        --rtl-dir|--netlist|--sram-fill|--out)
             [ $# -ge 2 ] || { echo "$usage"; exit 2; }
             case "$1" in
-                --rtl-dir) rtl_dir="${2%/}" ;;
-                --netlist) netlist="$2" ;;
-                --out)     out="${2%/}" ;;
+                --rtl-dir)   rtl_dir="${2%/}" ;;
+                --netlist)   netlist="$2" ;;
+                --sram-fill) sram_fill="$2" ;;
+                --out)       out="${2%/}" ;;
             esac
             shift 2
             ;;
@@ -42,6 +45,11 @@ fail() {
     echo "check_reset_x: FAIL: $*"
     exit 1
 }
+
+case "$sram_fill" in
+    zero|unknown) ;;
+    *) fail "--sram-fill $sram_fill is not zero or unknown" ;;
+esac
 
 # ----------------------------------------------------------------------------
 # Tools and files
@@ -125,7 +133,7 @@ if [ -n "$netlist" ]; then
 fi
 
 # The bench goes first, so that its timescale applies to the design.
-echo "check_reset_x: compiling $label into $out"
+echo "check_reset_x: compiling $label into $out, macro contents $sram_fill at time zero"
 timeout 600 iverilog -g2012 $defines -s vfa_reset_x_tb -o "$out/vfa_reset_x.vvp" \
     $bench_file $model_files $design_files > "$out/compile.log" 2>&1
 status=$?
@@ -141,7 +149,7 @@ fi
 failed=0
 for scenario in line_down line_up; do
     log="$out/$scenario.log"
-    timeout "$run_seconds" vvp -n "$out/vfa_reset_x.vvp" "+scenario=$scenario" > "$log" 2>&1
+    timeout "$run_seconds" vvp -n "$out/vfa_reset_x.vvp" "+scenario=$scenario" "+sram_fill=$sram_fill" > "$log" 2>&1
     status=$?
 
     # RTL assertions print ERROR lines of their own and do not stop the run.

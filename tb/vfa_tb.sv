@@ -968,12 +968,14 @@ module vfa_tb;
     logic [31:0] rdata;
     logic        slverr;
     int          boundary;
+    int          errors_before;
     default_start();
     allow_error = 1'b1;
     consecutive = 1'b0;
     wait_rows(3, 1000.0);
 
-    // Host reset alone: the core stays framed
+    // Host reset alone: the core stays framed, and the FIFO flush keeps the
+    // gearbox phase, so the next multiframe carries no error entry.
     boundary = host_seq_next;
     boundary_seq = boundary;
     boundary_armed = 1'b1;
@@ -983,8 +985,20 @@ module vfa_tb;
     if (monitor_old_after > 128)
       fail($sformatf("%0d entries from before the host reset delivered after it", monitor_old_after));
     boundary_armed = 1'b0;
+    while (monitor_multiframe_starts < 2) begin
+      if ($realtime > 12000.0) begin
+        fail("next multiframe not reached");
+        break;
+      end
+      @(negedge clk_core);
+    end
+    errors_before = monitor_entries_error;
+    wait_rows(3, 1000.0);
+    if (monitor_entries_error != errors_before)
+      fail("error entries in the multiframe after the host reset");
     if (monitor_falls != 0)
       fail("ofec_ready fell on a host reset");
+    check_counters(0, -1, 0);
 
     // Core reset alone, with a request in the first cycle after it
     allow_fall = 1'b1;
@@ -1254,6 +1268,8 @@ module vfa_tb;
   task automatic test_line();
     int boundary;
     int status;
+    int rises_before;
+    int count;
     default_start();
     allow_error = 1'b1;
     consecutive = 1'b0;
@@ -1340,6 +1356,39 @@ module vfa_tb;
     if (monitor_first_seq < boundary)
       fail($sformatf("first entry after line up is %0d, offered from %0d", monitor_first_seq, boundary));
     check_counters(0, -1, 1);
+
+    // Line falling as a core reset ends. The reset and line_up each pass a
+    // two-flop synchroniser, so offset 0 drops the line in the first cycle
+    // out of reset and the others in the cycles around it.
+    for (int offset = 0; offset < 6; offset++) begin
+      allow_fall = 1'b1;
+      fork
+        pulse_core_reset(CORE_RESET_MIN_NS, 1'b0);
+        begin
+          #(CORE_RESET_MIN_NS);
+          @(negedge clk_core);
+          repeat (offset) @(negedge clk_core);
+          line_up = 1'b0;
+        end
+      join
+      expect_ready_low(1'b1);
+      wait_ns(150.0);
+      if (ofec_ready !== 1'b0)
+        fail($sformatf("ofec_ready high with the line down %0d cycles after a core reset", offset));
+      boundary = host_seq_next;
+      rises_before = monitor_rises;
+      expect_ready_low(1'b0);
+      line_up = 1'b1;
+      recover_after(1, boundary, rises_before, "line down as a core reset ends");
+      allow_fall = 1'b0;
+    end
+
+    // The host writes on while the read side is in reset, so each reset can
+    // fill the FIFO and count one overflow episode.
+    apb_read_value(REG_OVERFLOW_COUNT, count);
+    if (count > 6)
+      fail($sformatf("OVERFLOW_COUNT %0d after 6 core resets", count));
+    check_counters(-1, -1, 1);
   endtask
 
   // ==========================================================================
@@ -1382,37 +1431,6 @@ module vfa_tb;
     apb_write(REG_IRQ_STATUS, 32'h4);
     apb_expect(REG_IRQ_STATUS, 32'h0, 32'h4);
     check_irq_pin(1'b0);
-  endtask
-
-  // ==========================================================================
-  // FIFO flush keeps the gearbox phase
-  // ==========================================================================
-
-  task automatic test_flush();
-    int boundary;
-    int errors_before;
-    default_start();
-    allow_error = 1'b1;
-    consecutive = 1'b0;
-    while (monitor_row < 1)
-      @(negedge clk_core);
-    boundary = host_seq_next;
-    pulse_host_reset(40.0, 1'b0);
-    wait_seq(boundary, 3000.0, "after the flush");
-    while (monitor_multiframe_starts < 2) begin
-      if ($realtime > 12000.0) begin
-        fail("next multiframe not reached");
-        break;
-      end
-      @(negedge clk_core);
-    end
-    errors_before = monitor_entries_error;
-    wait_rows(3, 1000.0);
-    if (monitor_entries_error != errors_before)
-      fail("error entries in the multiframe after the flush");
-    if (monitor_falls != 0)
-      fail("ofec_ready fell on a FIFO flush");
-    check_counters(0, -1, 0);
   endtask
 
   // ==========================================================================
@@ -1623,6 +1641,8 @@ module vfa_tb;
     wait_rows(2, 1000.0);
   endtask
 
+  `include "vfa_tb_cases.svh"
+
   // ==========================================================================
   // Main
   // ==========================================================================
@@ -1650,9 +1670,9 @@ module vfa_tb;
       "reset_sweep": test_reset_sweep();
       "line":        test_line();
       "underrun":    test_underrun();
-      "flush":       test_flush();
       "queue_full":  test_queue_full();
       "registers":   test_registers();
+      "same_cycle":  test_same_cycle();
       default:       fail($sformatf("unknown test %s", test_name));
     endcase
     wait_ns(50.0);

@@ -24,6 +24,7 @@ module vfa_latency_tb;
   localparam int DRAIN_CYCLES      = 1000;
   localparam int READY_TIMEOUT     = 20000;
   localparam int MAX_TAKES         = 40000;
+  localparam int MAX_EDGES         = 40000;
   localparam int KEY_BITS          = ROW_WORDS * WORD_BITS;
 
   int    limit;
@@ -254,6 +255,7 @@ module vfa_latency_tb;
   bit     running = 1'b0;
   int     phase = 0;
   longint first_accept = -1;
+  longint last_rise = -1;
   bit     returns [8];
   int     steps_returned = 0;
   int     row_step = 0;
@@ -266,6 +268,25 @@ module vfa_latency_tb;
       returns[i] = 1'b0;
     end
   end
+
+  // Encoder stalls, counted per cycle and named by the edge that ends the
+  // cycle. A cycle is a stall until the first accepted request after
+  // ofec_ready rises, and later when ready is high and the encoder withholds
+  // a request that the 27-in-32 rule allows.
+  logic [30:0] request_history = '0;
+  longint      stall_total = 0;
+  longint      stall_at [MAX_EDGES];
+  int          withheld = 0;
+
+  initial begin
+    for (int e = 0; e < MAX_EDGES; e++) begin
+      stall_at[e] = 0;
+    end
+  end
+
+  function automatic longint stalls_between(input longint from_edge, input longint to_edge);
+    return stall_at[to_edge] - stall_at[from_edge];
+  endfunction
 
   function automatic bit request_in_phase(input int cycle);
     if (pattern == "spread") begin
@@ -388,6 +409,9 @@ module vfa_latency_tb;
 
     // Encoder requests: exactly 27 in every 32 cycles once ready is up
     if (ofec_ready === 1'b1) begin
+      if (!running) begin
+        last_rise = edge_count;
+      end
       running = 1'b1;
     end else if (running) begin
       report_error("ofec_ready fell during steady traffic");
@@ -404,6 +428,18 @@ module vfa_latency_tb;
         first_accept = edge_count + 1;
       end
     end
+
+    // Stall of the cycle that ends at the next edge
+    if (edge_count + 1 < MAX_EDGES) begin
+      if (first_accept < 0 || first_accept == edge_count + 1) begin
+        stall_total++;
+      end else if (ofec_ready === 1'b1 && !ofec_req && $countones(request_history) < 27) begin
+        stall_total++;
+        withheld++;
+      end
+      stall_at[edge_count + 1] = stall_total;
+    end
+    request_history = {request_history[29:0], ofec_req};
   end
 
   // --------------------------------------------------------------------------
@@ -417,6 +453,8 @@ module vfa_latency_tb;
     int     worst_take;
     int     best;
     int     startup_worst;
+    int     startup_raw;
+    int     startup_reads;
     int     last_worst;
     int     latency;
 
@@ -429,31 +467,39 @@ module vfa_latency_tb;
       end
     end
     window_end = first_accept + measure_cycles;
+    if (window_end + DRAIN_CYCLES >= MAX_EDGES) begin
+      $display("LATENCY FAIL window of %0d cycles from edge %0d is longer than the stall record", measure_cycles,
+               first_accept);
+      $finish;
+    end
     wait (edge_count >= window_end + DRAIN_CYCLES);
     @(negedge clk_core);
 
-    // FIFO reads from the first accepted request to the end of the window
+    // Every FIFO read from start-up to the end of the window, less the
+    // stall cycles between its read and its first lane bit
     measured      = 0;
     unseen        = 0;
     worst         = -1;
     worst_take    = -1;
     best          = 1 << 30;
     startup_worst = -1;
+    startup_raw   = -1;
+    startup_reads = 0;
     last_worst    = -1;
     for (int k = 0; k < takes; k++) begin
       if (!from_fifo[k] || read_edge[k] > window_end) begin
         continue;
       end
       if (first_out[k] < 0) begin
-        if (read_edge[k] >= first_accept) begin
-          unseen++;
-        end
+        unseen++;
         continue;
       end
-      latency = int'(first_out[k] - read_edge[k]);
+      latency = int'(first_out[k] - read_edge[k] - stalls_between(read_edge[k], first_out[k]));
       if (read_edge[k] < first_accept) begin
+        startup_reads++;
         startup_worst = (latency > startup_worst) ? latency : startup_worst;
-        continue;
+        startup_raw   = (int'(first_out[k] - read_edge[k]) > startup_raw) ? int'(first_out[k] - read_edge[k])
+                                                                            : startup_raw;
       end
       measured++;
       if (latency > worst) begin
@@ -466,14 +512,17 @@ module vfa_latency_tb;
       end
     end
 
-    $display("note: pattern %s, window of %0d cycles from edge %0d, %0d rows returned", pattern,
-             measure_cycles, first_accept, rows);
+    $display("note: pattern %s, ofec_ready rose at edge %0d, first request accepted at edge %0d", pattern,
+             last_rise, first_accept);
+    $display("note: window to edge %0d, %0d rows returned, %0d stall cycles, %0d of them withheld requests",
+             window_end, rows, stall_total, withheld);
     $display("note: %0d FIFO reads measured, %0d error entries, %0d entries decoded from the lanes",
              measured, error_takes, checked_entries);
     $display("note: latency from %0d to %0d cycles, worst at stream entry %0d read at edge %0d", best, worst,
              worst_take, worst_take >= 0 ? read_edge[worst_take] : -1);
     $display("note: worst in the last multiframe of the window %0d cycles", last_worst);
-    $display("note: reads before the first request waited up to %0d cycles (not counted)", startup_worst);
+    $display("note: %0d reads before the first request, at most %0d cycles after the stall, %0d before it",
+             startup_reads, startup_worst, startup_raw);
 
     if (unseen != 0) begin
       report_error($sformatf("%0d FIFO reads of the window never reached a lane", unseen));

@@ -231,6 +231,10 @@ module vfa_reset_x_tb;
     apb_released = 1'b1;
   end
 
+  // The lane registers are reset, and every step word is written into the
+  // turn macros before it is read, so the lanes are known with any contents.
+  int lane_unknown = 0;
+
   always @(negedge clk_core) begin
     if (core_released) begin
       checks++;
@@ -242,6 +246,12 @@ module vfa_reset_x_tb;
       end
       if (unknown(ofec_sor)) begin
         fail("ofec_sor unknown");
+      end
+      if (unknown({ofec_lane1, ofec_lane0})) begin
+        lane_unknown++;
+        if (lane_unknown == 1) begin
+          fail($sformatf("lane ports unknown (lane0 %h, lane1 %h)", ofec_lane0, ofec_lane1));
+        end
       end
     end
   end
