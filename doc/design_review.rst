@@ -51,9 +51,10 @@ their plusargs.
      - Enable flops, port registers, ready and synchronisers sit on ungated
        branches balanced to the regions' leaf latency. Shift hold is repaired
        with scan_en free.
-     - own insertion and skew script in both modes; gate-enable slack report;
-       sign-off hold in shift mode (scripts written, not yet run on a clock
-       tree)
+     - own clock and shift-timing scripts on the routed layout of run R13.
+       Gate-enable setup slack is +519.6 ps or more. clk_core skew (151.1 ps
+       at SS against 80 ps) and shift-mode hold (-133.8 ps at SS) are missed
+       and listed as pending.
    * - R4
      - A synchronous clear cannot pass a closed gate, so an underrun restart,
        a host reset with the line down or a power-up with the line down leaves
@@ -63,7 +64,8 @@ their plusargs.
        clear. Enable flops reset to open. ``ofec_ready`` comes from an
        ungated flop.
      - ``test=line`` (each reset, flush and restart with every gate
-       closed); four-state reset simulation with the line down
+       closed); four-state reset simulation, line-down and line-up scenarios,
+       passed in run R13
    * - R5
      - Host and frame payload rates are exactly equal, so after a host loss
        or an encoder stall the FIFO level keeps its offset and later drops
@@ -73,7 +75,8 @@ their plusargs.
        START_LEVEL. After an overflow, whole entries are dropped until it is
        back. Both are counted.
      - ``test=host_loss`` and ``test=stalls``, with FIFO_LEVEL read over APB
-       before and after
+       before and after; ``test=same_cycle`` for the episode that a core reset
+       in traffic can start
    * - R6
      - With clk_host stopped, a core reset leaves a stale write pointer in
        the read side, and the pointer jumps when the clock returns.
@@ -86,10 +89,14 @@ their plusargs.
    * - R7
      - A 30 ps macro clock offset misses the macros' 50 ps hold at FF.
      - serious
-     - Offset at least 45 ps at FF, no SLVT at macro-pin flops, channel room
-       for hold buffers.
-     - sign-off hold at FF on every macro input pin (not yet run: no clock
-       tree)
+     - At least 45 ps of hold slack at FF on every macro input pin, met by
+       hold buffers, no SLVT at macro-pin flops, channel room for the
+       buffers. The 45 ps clock lead of the review was restated so in the
+       specification (section 7), because it cannot be had within 350 ps of
+       insertion (R13: 8.7, 0.6 and 9.1 ps).
+     - own macro hold check (``make check-macro-hold``) on the final
+       layout; R13 had 16.2 and 13.8 ps, the closing run's figure is in
+       the README.
    * - R8
      - The FIFO swing is about 15 entries over a multiframe, not 8 over a
        row, so START_LEVEL above 43 overflows near row 38.
@@ -103,20 +110,22 @@ their plusargs.
      - minor
      - Coordinates come from the LEF sizes. Channel width and halos are set
        from the first congestion map.
-     - floorplan check in CI; congestion map in the run record
+     - floorplan check in CI and in run R13; congestion of the first
+       placements in the records of runs R02 and R07
    * - R10
      - A cell ceiling of 100,000 is twice the estimate.
      - no change
      - The ceiling allows for synthesis settings. The size is held by the
        cell count at first synthesis and the choice of ``PIECE_BITS``.
-     - cell count in the trial synthesis run record
+     - cell count in the record of trial synthesis run R01
    * - R11
      - Insertion delay, skew and the 176-cycle latency are not locked
        limits.
      - no change
      - Own scripts measure them in both modes on the final layout and in a
        monitor run. ``make signoff`` fails on them.
-     - own scripts; the latency monitor run measures at most 151 cycles
+     - own scripts in run R13. The latency monitor measures at most 151
+       cycles and insertion is met, while clk_core skew is missed (R3).
 
 2. Second Review
 ================
@@ -141,7 +150,9 @@ specification and given a test.
      - Shift mode is also timed by a project script on the final netlist and
        parasitics with scan_en left free, at SS and FF, failing on setup,
        hold, insertion delay, skew or an unclocked scan flop.
-     - own shift-timing script (written; not yet run on a final netlist)
+     - own shift-timing script on the routed netlist of run R13. Hold is
+       missed (-133.8 ps at SS, -111.6 ps at FF, chain hold -99.5 ps) and
+       listed as pending.
    * - S2
      - Requests that continue while ``ofec_ready`` is low are underruns by
        the plan's rule, so the datapath restarts for ever.
@@ -149,11 +160,12 @@ specification and given a test.
      - Requests sampled with ``ofec_ready`` low are ignored, without a count
        or restart. A request accepted at the edge at which ready falls
        returns no step. Interface section 1.3.
-     - ``test=underrun``
+     - ``test=underrun``; ``test=same_cycle`` for a request at each edge
+       around a line-down fall
    * - S3
      - A FIFO flush clears the gearbox phase, so every later block starts
        200 bits early and no alarm is raised.
      - serious
      - A flush clears only the FIFO pointers and level state. The gearbox
        keeps its phase and residue. Specification sections 2.4 and 5.2.
-     - ``test=flush``
+     - ``test=resets``, no error entry in the multiframe after a host reset

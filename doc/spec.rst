@@ -272,8 +272,20 @@ read side leaves the flush through the flush handshake of section 5.2.
 3.11 Latency
 ------------
 
-The latency from a FIFO read to the lane output without encoder stalls is at
-most 176 core cycles. It is derived in the following table.
+The latency of an entry is the number of clk_core cycles from the edge at
+which its FIFO macro read is clocked to the edge after which its first bit is
+on a lane port, less the encoder stall cycles between the two. It is at most
+176 cycles for every entry read from the FIFO. A cycle is an encoder stall in
+two cases:
+
+* The datapath is starting up (section 3.4) or restarting (section 3.6), up
+  to and including the cycle of the first request accepted after
+  ``ofec_ready`` rises. A read made before that request is counted from it,
+  because the wait before it depends on the host rate and START_LEVEL.
+* ``ofec_ready`` is high and the encoder does not request, although fewer than
+  27 requests fall in the 31 cycles before.
+
+The bound is derived in the following table.
 
 ==================================================  ======
 Part                                                Cycles
@@ -284,6 +296,12 @@ block-aligned read order, at most 6 words late      7
 macro read, lane register, queue, request           9
 total                                               161
 ==================================================  ======
+
+The latency monitor (scripts/check_latency.sh) runs the RTL for two
+multiframes from start-up, at a burst of 27 requests in 32 cycles and at 27
+requests spread evenly. It measures every FIFO read, 12,907 and 12,904 of
+them, at most 151 and 150 cycles. Without the first case the 114 reads made
+before the first request would wait up to 174 and 177 cycles.
 
 4. Clocks and Modes
 ===================
@@ -461,3 +479,213 @@ clock pins of the four regional gates is at most 170 ps with a spread of at
 most 20 ps. At least 90% of the clk_core flops sit behind a regional gate.
 SLVT cells are at most 35% of all cells. The static IR drop is at most 3% per
 rail with 8 mW for each 256x256 macro and 2 mW for each 64x64 macro.
+
+The macros have typical-only timing views, whose 50 ps hold holds at every
+corner. Every macro input pin therefore keeps at least 45 ps of hold slack at
+FF in func mode on top of the 10 ps hold uncertainty. The margin is met by
+hold buffers on the macro inputs rather than by a clock lead, because a 45 ps
+lead of the macro clocks at FF takes about 65 ps at SS out of the 350 ps
+insertion budget, which the region trees need. Pins tied to a constant have
+no hold check.
+
+8. Power Grid
+=============
+
+8.1 Structure
+-------------
+
+VDD and VSS run on followpin rails in M1 and M2, on M5 straps over the rows
+and over the macros' M4 supply pins, and on a mesh of 2 um straps in M8 and
+M9 that carries the bump current across the block. M6 and M7 carry no
+straps. They hold only the pads of the via stacks from M5 to M8. Each rail is
+fed at supply bumps on a 40 um grid, and the VSS grid is shifted 20 um up
+and 20 um east of the VDD grid. Sign-off treats each bump as one feed point on
+the M9 strap below its centre. The static drop limit is 3% of 0.7 V (21 mV)
+per rail. The grid is sized for 2% (14 mV) to leave margin.
+
+8.2 Supply Current
+------------------
+
+The current per rail follows from the workload power of run R13 (159.97 mW
+at 0.7 V, typical corner). Sign-off adds the macro power of the limits (8 mW
+for each 256x256 macro and 2 mW for each 64x64 macro) to the macros' own
+Liberty power. The loads are given in the following table.
+
+==========================  =====  ==========  ===========  ============  ================
+Load                        Count  Power each  From limits  Current each  Current density
+==========================  =====  ==========  ===========  ============  ================
+fakeregfile_64x64 (FIFO)    8      7.0 mW      2.0 mW       10.0 mA       43 uA/um2
+fakeram7_256x256 (turn)     4      10.9 mW     8.0 mW       15.5 mA       5.6 uA/um2
+standard cells              -      60.7 mW     -            86.7 mA       2.6 uA/um2 mean,
+                                   in all                   in all        7.2 at peak
+total                       -      160.0 mW    -            228.5 mA      -
+==========================  =====  ==========  ===========  ============  ================
+
+The peak cell density is that of the densest 10 um square.
+
+The eight FIFO macros draw 80 mA, over a third of the rail current, inside
+x 10.8 to 38.3 um and y 30 to 149 um. The drop is therefore largest there.
+The 37 VDD bumps carry 6.2 mA and the 26 VSS bumps 8.8 mA on average.
+
+8.3 Drop Budget
+---------------
+
+The 14 mV of each rail are shared out between the levels of the grid as the
+following table shows. The measured values are the drop along the path of
+steepest descent from the worst node of each rail to its bump. They were read
+from the solver's node voltages and segment currents on the development
+database of the final grid (section 8.7).
+
+=======================================  ======  ==============  ==============
+Level                                    Budget  Worst VDD node  Worst VSS node
+=======================================  ======  ==============  ==============
+bump into M9 and M8, V8                  10.5    8.3             12.9
+M8 to M5 stacks (V5 to V7)               1.0     0.8             0.6
+M5 straps                                0.5     1.0             0.2
+M2 to M5 stacks (V2 to V4)               0.5     0.6             0.3
+M1 and M2 rails                          1.5     4.0             1.6
+total (mV)                               14.0    14.7            15.6
+=======================================  ======  ==============  ==============
+
+Both worst nodes are clock buffers of clk_host in the host input strip
+west of the FIFO macros, clkbuf_3_5__f_clk_host_free for VDD (3.6 um from
+the nearest VDD strap) and clkbuf_3_1__f_clk_host_free for VSS (21 um west
+of the nearest VSS bump column). The mesh takes more than its share there,
+because each bump is a single feed point on one 2 um M9 strap and the FIFO
+macros load the same bumps. A bump modelled over its pad area, rather than
+as one point, would spread this current over several straps, but the bump
+size is not specified. East of the FIFO
+region (x over 67 um) the drop stays below 10 mV on both rails.
+
+8.4 Stripes
+-----------
+
+The stripes of the grid are listed in the following table. Offsets are from
+the core edge (core grid) or from the macro's lower left corner (macro grids)
+to the centre of the first strap, which is VSS.
+
+============  ===========  =====  =========  ======  ======  ==========================
+Layer         Grid         Width  Pitch per  VDD to  Offset  Purpose
+                                  net        VSS
+============  ===========  =====  =========  ======  ======  ==========================
+M1, M2        core         0.018  0.54       0.27    0       followpin rails
+M5            core         0.216  5.4        2.7     1.6     rails to M8
+M5            FIFO macros  0.408  1.2        0.6     0.28    M4 pins to M8
+M5            turn macros  0.408  9.6        0.6     6.725   M4 pins to M8
+M8            core         2.0    8.0        4.0     1.0     mesh, x direction
+M9            core         2.0    8.0        4.0     1.0     mesh, y direction, bumps
+============  ===========  =====  =========  ======  ======  ==========================
+
+All widths and pitches are in um. The values are set as follows.
+
+* M9 and M8 are 2 um wide, the widest that the ASAP7 DRC deck allows (rules
+  M8.W.5 and M9.W.5), with 2 um between nets, above the 1 um that rules
+  M8.S.8 and M9.S.8 require beside wide metal. Each net covers a quarter of
+  each layer, which gives 1.6 ohm per square per net at 0.401 ohm per square.
+  A pitch of 8 um divides the 40 um bump pitch, and the 20 um shift of the VSS
+  grid is an odd multiple of 4 um, so every bump lands on a crossing of an M8
+  and an M9 strap of its own net.
+* pdngen accepts M5 widths of 0.024 um plus a multiple of 0.096 um. A
+  0.12 um strap leaves room for one column of cuts in V5 to V7, and
+  0.216 um for three. A strap that collects the rows of its 5.4 um pitch
+  (p) at the peak density j of 7.2 uA/um2 and is fed every 8 um (L) drops
+  j p L^2 rho / (8 W) = 7.2e-6 x 5.4 x 64 x 0.463 / (8 x 0.216) = 0.67 mV
+  at its width W of 0.216 um.
+* The 5.4 um pitch gives every row segment longer than 5.4 um a strap of
+  each net. The offset of 1.6 um puts VDD straps at x 21.58 and 26.98 um,
+  at both edges of the 6.5 um channel between the FIFO macros, and VSS at
+  24.28 um.
+* The solver draws each macro's current at the centre of each M4 supply pin,
+  and the pin itself (0.096 um wide) has 5.1 ohm per um. One VDD and VSS pair
+  therefore stands 0.3 um either side of the centre line of every macro. The
+  FIFO macros, at 43 uA/um2, get straps of alternating net every 0.6 um
+  across the whole pin length. The turn macros, at 5.6 uA/um2, get three
+  pairs 9.6 um apart.
+* The macro grids keep a halo of 2.16 um in x, as the rows do, and 2.4 um
+  in y. With 2.16 um, core straps left 0.1 um stubs of M5 in the 0.24 um
+  between the two rows of turn macros.
+
+8.5 Vias
+--------
+
+The via arrays are given in the following table.
+
+==============  =======================  ============  =============================
+Connection      Cuts at each crossing     Cut pitch     Reason
+==============  =======================  ============  =============================
+M1 to M2        along the rail           stock         -
+M2 to M5        V2 1 x 6, V3 1 x 4,      stock         -
+                V4 one 0.216 um bar
+M4 to M5        1 x 7 on every pin        stock         -
+(macros)        crossing
+M5 to M8        4 rows x 3 (core) or     0.078 x 0.08  M6 pads 0.294 um tall,
+                4 rows x 5 (macros) in                 M7 pads 0.188 and 0.344 um
+                each of V5, V6, V7                     wide
+M8 to M9        17 x 18                  0.114         V8 spacing, as in R13
+==============  =======================  ============  =============================
+
+The pads of the M5 to M8 stacks set the limits. M6 runs horizontally, so a
+pad as tall as a 2 um M8 strap breaks the 0.64 um maximum of rule M6.W.2,
+which caused the 161 markers of run R13 under its 0.8 um straps. The stacks
+are therefore held to four rows of cuts (add_pdn_connect -max_rows 4), which
+keeps the M8 straps 2 um wide. Rules M6.W.3 and M7.W.3 forbid pad widths that
+are a multiple of 64 nm, so the cut pitch across the strap is 0.078 um (0.192 um
+at 0.08 um would be one). It also keeps V6 and V7 46 nm apart, against
+45 nm. The solver counts the 0.216 um V4 bar as a single cut of 11.8 ohm,
+although the kit's cut class rates it as eight, so the M2 to M5 figure is
+pessimistic. pdngen leaves out the V4 cuts on the topmost VSS pin of six
+FIFO macros (warning PDN-0195). The other 18 VSS pins of each of these
+macros are connected.
+
+8.6 Routing Cost
+----------------
+
+The grid takes M5 tracks directly and M6 and M7 tracks only at the stack
+pads. The cost was measured on the database of the final grid over the
+L-shaped core, with each supply shape grown by half a wire width and the
+minimum spacing of its layer. It is given in the following table, against
+the grid of run R13.
+
+=====  ==================  ===========  ===========  ================  ==========
+Layer  Track length taken  Over rows    Over macros  Tracks crossed    R13 grid,
+                                                     by a grid shape   length and
+                                                                       tracks
+=====  ==================  ===========  ===========  ================  ==========
+M5     12.2%               9.7%         18.5%        13.4%             5.6%, 5.8%
+M6     0.6%                0.5%         0.9%         10.2%             0.2%, 8.9%
+M7     0.6%                0.5%         0.9%         12.9%             0.2%, 3.6%
+=====  ==================  ===========  ===========  ================  ==========
+
+An M6 track that meets a pad is crossed by one at every M5 strap under the
+same M8 strap, so it serves only short wires. This is 10.2% of the M6
+tracks, about what the R13 grid took with 0.8 um pads every 10 um. The M7
+tracks over each M5 strap are broken every 8 um, which costs 12.9% of the M7
+tracks for long vertical wires.
+
+8.7 Results
+-----------
+
+The grid was built on a copy of the R13 routed database, with the supply
+wires of R13 removed, and judged by the sign-off ir check with the bumps of
+section 8.1 and the workload power of run R13. A second copy, on the R13
+placed database, was streamed to GDS with the flow's merge script and judged
+by the sign-off drc check. The results are given in the following table
+against the grid of run R13.
+
+======================  =====================  =====================  =====
+Item                    R13 grid               Final grid             Limit
+======================  =====================  =====================  =====
+static drop, VDD        11.5% (80.6 mV)        2.10% (14.7 mV)        3%
+static drop, VSS        17.3% (121 mV)         2.23% (15.6 mV)        3%
+DRC, M6.W.2 and M6.W.3  161 markers            0                      0
+DRC, other rules        none beyond stock      none beyond stock      0
+======================  =====================  =====================  =====
+
+Both rails are within the limit but above the 2% that the grid was sized
+for. The margin to the limit is 0.90% on VDD and 0.77% on VSS. The deck
+ran on 130 of the die's 648 windows, as sign-off samples them, so the other
+windows were not checked. The GDS holds no fill cells and no signal routing, so spacing from
+the grid to signal wires was not checked. The flow has not been run through
+routing with this grid, so its effect on congestion is known only from the
+track figures of section 8.6. The drop rests on the macros' typical-only
+views and the power of the limits, so it is an estimate.

@@ -42,10 +42,12 @@ endef
 # ----------------------------------------------------------------------------
 # Checks
 # ----------------------------------------------------------------------------
-.PHONY: own-checks check-clocks check-clocks-func check-clocks-shift check-gates check-cells check-shift
+.PHONY: own-checks check-clocks check-clocks-func check-clocks-shift check-gates check-cells check-shift \
+	check-macro-hold
 
 own-checks:
-	@$(MAKE) --no-print-directory -k -f $(firstword $(MAKEFILE_LIST)) check-clocks check-gates check-cells check-shift
+	@$(MAKE) --no-print-directory -k -f $(firstword $(MAKEFILE_LIST)) check-clocks check-gates check-cells check-shift \
+		check-macro-hold
 
 check-clocks: check-clocks-func check-clocks-shift
 
@@ -63,6 +65,9 @@ check-cells:
 
 check-shift:
 	$(call own_check,shift_timing,checks/shift_timing.tcl)
+
+check-macro-hold:
+	$(call own_check,macro_hold,checks/macro_hold.tcl)
 
 # ----------------------------------------------------------------------------
 # Bad inputs
@@ -119,3 +124,4 @@ own-checks-bad-inputs:
 	$(call expect_fail,check-cells,CHECK_ODB=$(CHECK_BAD)/missing.odb,not found)
 	$(call expect_fail,check-shift,CHECK_SDC_SHIFT=$(CHECK_BAD)/no_host.sdc,without a rising scan_clk edge)
 	$(call expect_fail,check-shift,CHECK_SDC_SHIFT=$(CHECK_BAD)/tight_hold.sdc,hold slack)
+	$(call expect_fail,check-macro-hold,CHECK_LIMIT_MACRO_HOLD_PS=500,hold slack)

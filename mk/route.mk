@@ -3,7 +3,7 @@
 # Routing, final views, GDS and the routed picture
 # ============================================================================
 
-.PHONY: route droute final picture
+.PHONY: route droute eco final picture
 
 # Trial settings. They stay empty for a sign-off run, where an overflow left
 # after 30 congestion iterations stops the stage and the router runs to its
@@ -24,10 +24,14 @@ picture: $(BUILD)/reports/6_final.png
 # Input stamps
 # ----------------------------------------------------------------------------
 $(BUILD)/5_route.stamp: $(BUILD)/4_cts.odb FORCE
-	$(call stamp,$< $(BUILD)/4_cts.sdc $(COMMON) flow/scripts/route.tcl,$(OPENROAD) $(ROUTE_ENV))
+	$(call stamp,$< $(BUILD)/4_cts.sdc $(COMMON) flow/scripts/route.tcl flow/$(BLOCK)/clock_edit.tcl \
+		flow/scripts/shift_hold.tcl constraints/$(BLOCK)_shift.sdc,$(OPENROAD) $(ROUTE_ENV))
 
-$(BUILD)/6_final.stamp: $(BUILD)/5_route.odb FORCE
-	$(call stamp,$< $(BUILD)/5_route.sdc $(COMMON) constraints/$(BLOCK)_shift.sdc flow/scripts/final.tcl flow/scripts/gds.py,$(OPENROAD) klayout $(KLAYOUT))
+$(BUILD)/5_2_eco.stamp: $(BUILD)/5_route.odb FORCE
+	$(call stamp,$< $(BUILD)/5_route.sdc $(COMMON) flow/scripts/eco.tcl constraints/$(BLOCK)_shift.sdc,$(OPENROAD))
+
+$(BUILD)/6_final.stamp: $(BUILD)/5_2_eco.odb FORCE
+	$(call stamp,$< $(BUILD)/5_2_eco.sdc $(COMMON) constraints/$(BLOCK)_shift.sdc flow/scripts/final.tcl flow/scripts/gds.py,$(OPENROAD) klayout $(KLAYOUT))
 
 $(BUILD)/6_final.picture.stamp: $(BUILD)/6_final.odb FORCE
 	$(call stamp,$< flow/scripts/picture.tcl,$(OPENROAD))
@@ -35,14 +39,25 @@ $(BUILD)/6_final.picture.stamp: $(BUILD)/6_final.odb FORCE
 # ----------------------------------------------------------------------------
 # Stages
 # ----------------------------------------------------------------------------
-# The route stage also leaves 5_1_grt.odb, the repaired global route.
+# The route stage leaves 5_1_grt.odb, the repaired global route, and repairs
+# shift-mode hold on it in a session of its own before the detailed route.
 $(BUILD)/5_route.odb: $(BUILD)/5_route.stamp
-	$(call run,route,$(ROUTE_ENV) openroad -no_init -exit flow/scripts/route.tcl,$(BUILD)/5_route.log)
+	$(call run,global route,ROUTE_PHASE=global $(ROUTE_ENV) openroad -no_init -exit flow/scripts/route.tcl,$(BUILD)/5_1_grt.log)
+	$(call run,grt shift hold,HOLD_STAGE=5_1_grt openroad -no_init -exit flow/scripts/shift_hold.tcl,$(BUILD)/5_1_grt_shift.log)
+	$(call run,route,ROUTE_PHASE=detail $(ROUTE_ENV) openroad -no_init -exit flow/scripts/route.tcl,$(BUILD)/5_route.log)
 
 # Detailed route again from the saved global route
 droute:
 	@test -f $(BUILD)/5_1_grt.odb || { echo "droute: $(BUILD)/5_1_grt.odb not found, run make route"; exit 1; }
-	$(call run,droute,ROUTE_RESTART=1 $(ROUTE_ENV) openroad -no_init -exit flow/scripts/route.tcl,$(BUILD)/5_route.log)
+	$(call run,droute,ROUTE_PHASE=detail $(ROUTE_ENV) openroad -no_init -exit flow/scripts/route.tcl,$(BUILD)/5_route.log)
+
+# The ECO stage repairs on extracted parasitics, func first and then shift,
+# each in a session of its own, and routes what it changed.
+eco: $(BUILD)/5_2_eco.odb
+
+$(BUILD)/5_2_eco.odb: $(BUILD)/5_2_eco.stamp
+	$(call run,eco func,ECO_MODE=func ECO_IN=5_route ECO_OUT=5_2_eco_func openroad -no_init -exit flow/scripts/eco.tcl,$(BUILD)/5_2_eco_func.log)
+	$(call run,eco shift,ECO_MODE=shift ECO_IN=5_2_eco_func ECO_OUT=5_2_eco openroad -no_init -exit flow/scripts/eco.tcl,$(BUILD)/5_2_eco_shift.log)
 
 $(BUILD)/6_final.odb: $(BUILD)/6_final.stamp
 	$(call run,final,openroad -no_init -exit flow/scripts/final.tcl,$(BUILD)/6_final.log)
@@ -53,3 +68,16 @@ $(BUILD)/6_final.spef $(BUILD)/6_final.gds: $(BUILD)/6_final.odb ;
 $(BUILD)/reports/6_final.png: $(BUILD)/6_final.picture.stamp
 	@mkdir -p $(@D)
 	$(call run,picture,STAGE=6_final QT_QPA_PLATFORM=offscreen openroad -gui -no_init flow/scripts/picture.tcl,$(BUILD)/6_final.picture.log)
+
+# ----------------------------------------------------------------------------
+# Per-branch clock table
+# ----------------------------------------------------------------------------
+# Latency of every clock branch at SS, estimated as the clock stage does and
+# from the extracted parasitics, with the wire of its nets by layer.
+.PHONY: branches
+branches: $(BUILD)/reports/6_final.branches.rpt
+
+$(BUILD)/reports/6_final.branches.rpt: $(BUILD)/6_final.odb flow/scripts/clock_branches.tcl
+	@mkdir -p $(@D)
+	$(call run,branches,BRANCH_ODB=$(BUILD)/6_final.odb BRANCH_SPEF=$(BUILD)/6_final.spef \
+		BRANCH_OUT=$(BUILD)/reports/6_final.branches openroad -no_init -exit flow/scripts/clock_branches.tcl,$(BUILD)/6_final.branches.log)

@@ -13,6 +13,9 @@ FINAL_SPEF := $(BUILD)/6_final.spef
 SIGNOFF_OUT    ?= build/signoff/$(BLOCK)
 SIGNOFF_CORES  ?= $(THREADS)
 SIGNOFF_STATUS ?= build/signoff_parts
+# The parts run side by side: the sign-off command on its own cores, the
+# simulations on one each, the own checks on four.
+SIGNOFF_JOBS   ?= 4
 
 SIGNOFF_PARTS := command reset-x scan latency own-checks floorplan
 
@@ -26,7 +29,7 @@ signoff:
 	@rm -rf $(SIGNOFF_STATUS)
 	@mkdir -p $(SIGNOFF_STATUS)
 	-@$(MAKE) --no-print-directory signoff-build
-	-@$(MAKE) --no-print-directory -k signoff-parts
+	-@$(MAKE) --no-print-directory -k -j $(SIGNOFF_JOBS) signoff-parts
 	@$(MAKE) --no-print-directory signoff-summary
 
 signoff-parts: $(addprefix signoff-,$(SIGNOFF_PARTS))

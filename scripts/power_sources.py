@@ -10,11 +10,11 @@ import sys
 FLOORPLAN = "flow/vihren_fa/floorplan.tcl"
 SETUP = "flow/vihren_fa/setup.tcl"
 
-# Each rail has its bumps on a 40 um grid. The VSS grid is shifted 20 um up
-# and 10 um west of the VDD grid, not 20 um, because the straps alternate
-# every 10 um and a bump 20 um east of a VDD bump would stand on VDD.
+# Each rail has its bumps on a 40 um grid, and the VSS grid is shifted 20 um
+# up and east of the VDD grid. A shift of 20 um is an odd multiple of half
+# the M9 pitch, so every VSS bump stands on a VSS strap.
 RAIL_PITCH = 40.0
-VSS_SHIFT_X = -10.0
+VSS_SHIFT_X = 20.0
 VSS_SHIFT_Y = 20.0
 
 

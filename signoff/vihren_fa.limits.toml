@@ -84,3 +84,10 @@ fakeregfile_64x64 = 2.0
 [[goal]]
 figure = "bench_payload_gbps"
 min = 401.56
+
+# Outline fixed at RTL freeze: the L of a 2H x H rectangle less its
+# upper-right H x H/2 quarter, H = 177.12 um. The figure is the bounding box,
+# 354.24 x 177.12 um.
+[[goal]]
+figure = "die_area_um2"
+max = 62743

@@ -241,3 +241,59 @@ proc report_slack_figures {stage} {
         }
     }
 }
+
+# ----------------------------------------------------------------------------
+# Macro hold margin
+# ----------------------------------------------------------------------------
+# The macros have typical-only views, so their input pins must keep 45 ps of
+# hold slack at FF beyond the constraints. Hold repair sees this as clock
+# uncertainty on the macro clock pins: the 10 ps of the constraints, the
+# 45 ps and 5 ps for routing. It is set in the flow only, never in the
+# sign-off constraints.
+proc macro_hold_margin {} {
+    set pins {}
+    foreach inst [[ord::get_db_block] getInsts] {
+        if {![[$inst getMaster] isBlock]} continue
+        foreach iterm [$inst getITerms] {
+            if {[$iterm isInputSignal] && [string match *clk* [[$iterm getMTerm] getName]]} {
+                lappend pins [get_pins [$inst getName]/[[$iterm getMTerm] getName]]
+            }
+        }
+    }
+    set_clock_uncertainty -hold 60.0 $pins
+    puts "macro hold margin on [llength $pins] macro clock pins"
+}
+
+# ----------------------------------------------------------------------------
+# Clock nets during repair
+# ----------------------------------------------------------------------------
+# Timing repair once cloned a clock root buffer and hung 14 synchroniser
+# flops on the copy, 120 ps ahead of the rest. Clock nets are therefore
+# marked dont_touch around every repair and freed after it, since the clock
+# balance edits them.
+proc clock_nets_dont_touch {on} {
+    set nets {}
+    foreach net [[ord::get_db_block] getNets] {
+        if {[$net getSigType] eq "CLOCK"} { lappend nets [get_nets [$net getName]] }
+    }
+    if {$on} { set_dont_touch $nets } else { unset_dont_touch $nets }
+    puts "clock nets dont_touch $on: [llength $nets] nets"
+}
+
+# ----------------------------------------------------------------------------
+# Decap and filler
+# ----------------------------------------------------------------------------
+# Every row is filled ahead of the detailed route, with decap and filler in
+# every flavour, RVT for the taps included, since the placer matches the
+# threshold implant beside each gap (DPL-0050).
+proc place_fill {} {
+    set masters {}
+    foreach vt [concat $::vt_flavours $::vt_extra_reads] {
+        foreach cell {DECAPx10 DECAPx6 DECAPx4 DECAPx2 DECAPx1 FILLER FILLERxp5} {
+            lappend masters ${cell}_ASAP7_75t_$vt
+        }
+    }
+    filler_placement $masters
+    global_connect
+    check_placement -verbose
+}

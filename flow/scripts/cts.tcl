@@ -56,6 +56,19 @@ if {[lead_macro_clocks 50.0 1]} {
     detailed_placement
     estimate_parasitics -placement
 }
+
+# ----------------------------------------------------------------------------
+# Port and leaf balance
+# ----------------------------------------------------------------------------
+# The leaves are brought within 30 ps of the latest clk_core flop at SS, which
+# leaves room for routing against the 80 ps skew limit.
+report_clock_figures
+split_upper_nets 50.0 30.0
+estimate_parasitics -placement
+balance_ports
+balance_leaves 30.0
+detailed_placement
+estimate_parasitics -placement
 report_clock_figures
 
 # ----------------------------------------------------------------------------
@@ -67,6 +80,7 @@ report_clock_figures
 unset_case_analysis [get_ports $scan_enable_port]
 report_checks -path_delay min -scenes ff -format full_clock_expanded -digits 1
 set macro_feeders [macro_feeder_flops]
+clock_nets_dont_touch 1
 repair_timing -setup -repair_tns 100
 # Two thirds of the hold buffers go on scan paths, where QN drives the next
 # SI directly. The platform's hold buffers (HB1xp67 to HB4xp67, LVT) are
@@ -79,9 +93,11 @@ unset_dont_use $hold_cells
 # A hold repair that stops at its buffer limit still leaves the database and
 # figures written, so that the misses can be read, and the stage then fails
 # at its end.
+macro_hold_margin
 set hold_stopped [catch { repair_timing -hold -hold_margin 15 } hold_message]
 if {$hold_stopped} { puts "WARNING: hold repair stopped: $hold_message" }
 set_dont_use $hold_cells
+clock_nets_dont_touch 0
 restore_feeder_flavour $macro_feeders
 report_vt_share $vt_fast_share
 

@@ -35,6 +35,16 @@ foreach blockage [[ord::get_db_block] getBlockages] {
 scan_stitch $scan_chains
 
 # ----------------------------------------------------------------------------
+# Port buffers
+# ----------------------------------------------------------------------------
+# Every signal port gets a buffer of its own beside it, so that its load and
+# drive are those of the budgets. buffer_ports passes over inputs under case
+# analysis, so scan_en is freed for it.
+unset_case_analysis [get_ports $scan_enable_port]
+buffer_ports -inputs -outputs -buffer_cell $port_buffer
+set_case_analysis 0 [get_ports $scan_enable_port]
+
+# ----------------------------------------------------------------------------
 # Repair
 # ----------------------------------------------------------------------------
 # Both corners are loaded, so setup repair sees SS and the sizing keeps FF in

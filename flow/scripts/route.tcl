@@ -19,9 +19,11 @@ proc env_or {name default} {
 set congestion_args [expr {[env_or ROUTE_ALLOW_CONGESTION 0] ? "-allow_congestion" : ""}]
 set congestion_iterations [env_or ROUTE_CONGESTION_ITERATIONS 30]
 
-# ROUTE_RESTART=1 takes the saved global route and runs the detailed route
-# alone.
-if {[env_or ROUTE_RESTART 0]} {
+# ROUTE_PHASE global stops after the repaired global route, and detail takes
+# the saved global route and runs the detailed route alone.
+set phase [env_or ROUTE_PHASE all]
+if {$phase ni {all global detail}} { error "ROUTE_PHASE is $phase, not all, global or detail" }
+if {$phase eq "detail"} {
     set sdc $build/5_1_grt.sdc
     load_stage $build/5_1_grt.odb $sdc
     set_routing_layers -signal $signal_layers -clock $clock_layers
@@ -49,13 +51,35 @@ if {[env_or ROUTE_RESTART 0]} {
     # and check_antennas have nothing to judge and are left out.
 
     # ------------------------------------------------------------------------
+    # Leaf balance on global-route parasitics
+    # ------------------------------------------------------------------------
+    # The leaves were balanced on placement parasitics in the tree stage. The
+    # global route gives each clock net its layers and detours, so the
+    # leaves are balanced again on its parasitics, with new pads only.
+    source $block_dir/clock_edit.tcl
+    estimate_parasitics -global_routing
+    report_slack_figures grt
+    proc refresh_global {} {
+        detailed_placement
+        global_route -end_incremental {*}$::congestion_args
+        estimate_parasitics -global_routing
+        global_route -start_incremental
+    }
+    set refresh_parasitics refresh_global
+    global_route -start_incremental
+    balance_leaves 30.0
+    detailed_placement
+    global_route -end_incremental {*}$congestion_args
+
+    # ------------------------------------------------------------------------
     # Repair on global-route parasitics
     # ------------------------------------------------------------------------
     estimate_parasitics -global_routing
-    report_slack_figures grt
+    report_slack_figures grt_balanced
 
     # Neither the Liberty nor the SDC sets a fanout limit, and the fanout count
     # crashes OpenSTA here (signal 11 in CheckFanouts), so it is not taken.
+    clock_nets_dont_touch 1
     set violations [expr {[sta::max_slew_violation_count] + [sta::max_capacitance_violation_count]}]
     puts "figure grt slew and capacitance violations $violations"
     if {$violations} {
@@ -70,7 +94,9 @@ if {[env_or ROUTE_RESTART 0]} {
     # shift paths through the clock gates get hold repair too.
     unset_case_analysis [get_ports $scan_enable_port]
     repair_timing -setup -repair_tns 100
+    macro_hold_margin
     repair_timing -hold -hold_margin 15
+    clock_nets_dont_touch 0
     report_vt_share $vt_fast_share
 
     global_route -start_incremental
@@ -82,6 +108,7 @@ if {[env_or ROUTE_RESTART 0]} {
     estimate_parasitics -global_routing
     report_slack_figures grt_repaired
     write_stage 5_1_grt $sdc
+    if {$phase eq "global"} exit
 }
 
 # ----------------------------------------------------------------------------
@@ -90,18 +117,8 @@ if {[env_or ROUTE_RESTART 0]} {
 # Decap cells carry M1 shapes of their own, so every row is filled ahead of
 # the detailed route and the router keeps its M1 patches clear of them.
 # With decap alone the placer stopped on a gap that it could not fill
-# (DPL-0002), so filler goes in the same pass. Both are given in every
-# flavour, RVT for the taps included, since the placer matches the threshold
-# implant beside each gap (DPL-0050).
-set fill_masters {}
-foreach vt [concat $vt_flavours $vt_extra_reads] {
-    foreach cell {DECAPx10 DECAPx6 DECAPx4 DECAPx2 DECAPx1 FILLER FILLERxp5} {
-        lappend fill_masters ${cell}_ASAP7_75t_$vt
-    }
-}
-filler_placement $fill_masters
-global_connect
-check_placement -verbose
+# (DPL-0002), so filler goes in the same pass.
+place_fill
 
 # ----------------------------------------------------------------------------
 # Detailed route

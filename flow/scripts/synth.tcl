@@ -33,6 +33,21 @@ setattr -unset init
 hierarchy -check -top $top
 
 # ----------------------------------------------------------------------------
+# Kept register copies
+# ----------------------------------------------------------------------------
+# Registers that load one value into every bit are reduced to one flop by the
+# generic passes, whatever their keep attribute. The copies listed in the
+# setup each serve their own slice, so their flops are split to single bits
+# and marked to be kept before those passes run.
+yosys proc
+foreach {register copies} $kept_copies {
+    set flops [list w:$register {%ci1:+$dff[Q]} {t:$dff} %i]
+    splitcells {*}$flops
+    select -assert-count $copies {*}$flops
+    setattr -set keep 1 {*}$flops
+}
+
+# ----------------------------------------------------------------------------
 # Generic synthesis
 # ----------------------------------------------------------------------------
 # No full-adder extraction and no early ABC pass: carry chains go to the
@@ -80,7 +95,10 @@ abc -D $synth_period_ps -constr $out/abc.constr -liberty $out/abc_cells.lib {*}$
 
 splitnets
 opt_clean -purge
-hilomap -singleton -hicell TIEHIx1_ASAP7_75t_$map_vt H -locell TIELOx1_ASAP7_75t_$map_vt L
+# Every constant pin gets a tie cell of its own, which the placer sets beside
+# it. One shared tie cell reached the reset synchronisers and 512 macro mask
+# pins across the die with a 48 ns slew.
+hilomap -hicell TIEHIx1_ASAP7_75t_$map_vt H -locell TIELOx1_ASAP7_75t_$map_vt L
 
 # ----------------------------------------------------------------------------
 # Checks and output

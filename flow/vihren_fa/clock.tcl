@@ -3,149 +3,11 @@
 # Clock trunk, regional gates and macro clocks of vihren_fa
 # ============================================================================
 
-set block [ord::get_db_block]
-set dbu   [$block getDbUnitsPerMicron]
+source $block_dir/clock_edit.tcl
 
 # ----------------------------------------------------------------------------
-# Cells
+# Gate enables
 # ----------------------------------------------------------------------------
-# The tree is built of SLVT buffers to keep the insertion within 350 ps
-# across regions that span up to 200 um. Their count is small against the
-# SLVT share.
-set clock_buffers     {BUFx4_ASAP7_75t_SL BUFx8_ASAP7_75t_SL BUFx12f_ASAP7_75t_SL BUFx16f_ASAP7_75t_SL}
-set clock_root_buffer BUFx16f_ASAP7_75t_SL
-set trunk_buffer      BUFx16f_ASAP7_75t_SL
-set entry_buffer      BUFx16f_ASAP7_75t_SL
-set branch_buffer     BUFx4_ASAP7_75t_SL
-set macro_buffer      BUFx12f_ASAP7_75t_SL
-set gate_cell         ICGx5_ASAP7_75t_SL
-set pad_buffer        BUFx2_ASAP7_75t_L
-
-# ----------------------------------------------------------------------------
-# Regions
-# ----------------------------------------------------------------------------
-# Gate instance of each region. The first four sit on the clk_core trunk.
-set clock_regions {
-    read  u_cg_read
-    frame u_cg_frame
-    turn  u_cg_turn
-    lane  u_cg_lane
-    write u_cg_host
-}
-set trunk_regions {read frame turn lane}
-set trunk_stages  2
-set macro_halo    2.16
-
-# ----------------------------------------------------------------------------
-# Geometry
-# ----------------------------------------------------------------------------
-proc um {value} { return [expr {$value / double($::dbu)}] }
-
-proc inst_centre {inst} {
-    set box [$inst getBBox]
-    return [list [um [expr {([$box xMin] + [$box xMax]) / 2.0}]] [um [expr {([$box yMin] + [$box yMax]) / 2.0}]]]
-}
-
-proc iterm_centre {iterm} {
-    set box [$iterm getBBox]
-    return [list [um [expr {([$box xMin] + [$box xMax]) / 2.0}]] [um [expr {([$box yMin] + [$box yMax]) / 2.0}]]]
-}
-
-proc distance {a b} {
-    return [expr {abs([lindex $a 0] - [lindex $b 0]) + abs([lindex $a 1] - [lindex $b 1])}]
-}
-
-set die_points {}
-set vertices [[$block getDieAreaPolygon] getPoints]
-for {set i 0} {$i < [$vertices size]} {incr i} {
-    set point [$vertices get $i]
-    lappend die_points [list [um [$point getX]] [um [$point getY]]]
-}
-
-set macro_boxes {}
-foreach inst [$block getInsts] {
-    if {![[$inst getMaster] isBlock]} continue
-    set box [$inst getBBox]
-    lappend macro_boxes [list [expr {[um [$box xMin]] - $macro_halo}] [expr {[um [$box yMin]] - $macro_halo}] \
-                              [expr {[um [$box xMax]] + $macro_halo}] [expr {[um [$box yMax]] + $macro_halo}]]
-}
-
-# A cell site is free when a 2 um square around it lies inside the core of
-# the L and clear of every macro halo.
-proc is_free {point} {
-    lassign $point x y
-    set margin [expr {$::core_margin + 1.0}]
-    foreach {dx dy} [list -$margin -$margin $margin -$margin $margin $margin -$margin $margin] {
-        if {![inside_polygon [expr {$x + $dx}] [expr {$y + $dy}] $::die_points]} { return 0 }
-    }
-    foreach box $::macro_boxes {
-        lassign $box x0 y0 x1 y1
-        if {$x > $x0 - 1.0 && $x < $x1 + 1.0 && $y > $y0 - 1.0 && $y < $y1 + 1.0} { return 0 }
-    }
-    return 1
-}
-
-# The nearest free point, stepping out of a macro halo along the shortest way.
-proc free_point {point} {
-    if {[is_free $point]} { return $point }
-    lassign $point x y
-    for {set step 0.5} {$step < 100.0} {set step [expr {$step + 0.5}]} {
-        foreach {dx dy} [list $step 0 -$step 0 0 $step 0 -$step] {
-            set candidate [list [expr {$x + $dx}] [expr {$y + $dy}]]
-            if {[is_free $candidate]} { return $candidate }
-        }
-    }
-    error "no free site near $point"
-}
-
-proc place_cell {inst point} {
-    lassign $point x y
-    set master [$inst getMaster]
-    set left   [expr {round($x * $::dbu - [$master getWidth] / 2.0)}]
-    set bottom [expr {round($y * $::dbu - [$master getHeight] / 2.0)}]
-    $inst setLocation $left $bottom
-    $inst setPlacementStatus PLACED
-}
-
-# ----------------------------------------------------------------------------
-# Netlist edits
-# ----------------------------------------------------------------------------
-proc find_gate {name} {
-    set found {}
-    foreach inst [$::block getInsts] {
-        if {[string match ICG* [[$inst getMaster] getName]] && [string match $name.* [$inst getName]]} {
-            lappend found $inst
-        }
-    }
-    if {[llength $found] != 1} { error "[llength $found] clock gates found for $name" }
-    return [lindex $found 0]
-}
-
-proc new_buffer {name master point} {
-    set cell [[ord::get_db] findMaster $master]
-    if {$cell eq "NULL"} { error "$master not found" }
-    set inst [odb::dbInst_create $::block $cell $name]
-    place_cell $inst $point
-    return $inst
-}
-
-# A net never takes the name of a cell, since the netlist writer then gives a
-# wire and a cell one name, which Yosys cannot read.
-proc new_net {name} {
-    if {[$::block findInst $name] ne "NULL"} { set name ${name}_net }
-    set net [odb::dbNet_create $::block $name]
-    $net setSigType CLOCK
-    return $net
-}
-
-proc buffer_pins {inst} {
-    foreach iterm [$inst getITerms] {
-        if {[$iterm getSigType] in {POWER GROUND}} continue
-        if {[$iterm isInputSignal]} { set input $iterm } else { set output $iterm }
-    }
-    return [list $input $output]
-}
-
 # The flop and repeaters that drive a gate's enable.
 proc enable_cells {gate} {
     set cells {}
@@ -571,22 +433,8 @@ lappend clock_tree_nets [$free_net getName] [$host_free getName] [[[$block findB
 if {$host_far ne ""} { lappend clock_tree_nets [$host_far getName] }
 
 # ----------------------------------------------------------------------------
-# Measurement
+# Branches
 # ----------------------------------------------------------------------------
-# Rising-edge arrival at a clock pin in one scene, in ps, early or late.
-proc pin_arrival {pin scene side} {
-    set found ""
-    set paths [[lindex [$pin vertices] 0] path_iterator rise [expr {$side eq "early" ? "min" : "max"}]]
-    while {[$paths has_next]} {
-        set path [$paths next]
-        if {![regexp {^\S+ (\S+) } [$path tag] -> tag_scene] || $tag_scene ne $scene} continue
-        set time [expr {1e12 * [$path arrival]}]
-        if {$found eq "" || ($side eq "early" ? $time < $found : $time > $found)} { set found $time }
-    }
-    $paths finish
-    return $found
-}
-
 # The branch root that a clock pin hangs from, found upwards through
 # repeaters, or an empty string.
 proc branch_of {iterm roots} {
@@ -637,27 +485,6 @@ if {$host_far ne ""} { dict lappend clock_branches clk_host [$host_far getName] 
 # Every branch is padded to the middle of the latest branch's spread with
 # small buffers between its driver and its root net. The pad delay is taken
 # from the first round and refined over two more.
-set pad_count 0
-
-proc pad_branch {name count} {
-    set net [$::block findNet $name]
-    set driver ""
-    foreach iterm [$net getITerms] {
-        if {[$iterm isOutputSignal]} { set driver $iterm }
-    }
-    set point [inst_centre [$driver getInst]]
-    for {set i 0} {$i < $count} {incr i} {
-        incr ::pad_count
-        set inst [new_buffer clk_pad_$::pad_count $::pad_buffer $point]
-        lassign [buffer_pins $inst] input output
-        $driver disconnect
-        set feed [new_net clk_pad_$::pad_count]
-        $driver connect $feed
-        $input connect $feed
-        $output connect $net
-        set net $feed
-    }
-}
 
 proc branch_middles {} {
     set middles {}
@@ -858,20 +685,7 @@ proc lead_macro_clocks {target limit} {
                 if {[$iterm isOutputSignal] || [[$iterm getInst] getName] eq "clk_${region}_macro_root"} continue
                 lappend loads $iterm
             }
-            set point [inst_centre [dict get $::gate_insts $region]]
-            set feed $net
-            for {set i 0} {$i < $count} {incr i} {
-                incr ::pad_count
-                set inst [new_buffer clk_pad_$::pad_count $::pad_buffer $point]
-                lassign [buffer_pins $inst] input output
-                $input connect $feed
-                set feed [new_net clk_pad_$::pad_count]
-                $output connect $feed
-            }
-            foreach iterm $loads {
-                $iterm disconnect
-                $iterm connect $feed
-            }
+            move_loads $loads [pad_chain $net [inst_centre [dict get $::gate_insts $region]] $count $::pad_buffer]
             incr added
             incr total $count
         }

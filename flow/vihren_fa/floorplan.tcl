@@ -157,8 +157,9 @@ create_blockage -region [list [expr {$turn_west + $turn_width + $macro_halo}] $t
 # are set beside the macro pins they serve: write data level with the write
 # pins of its macro, on that macro's side of the channel, and the lane
 # register in the east half, lane 0 level with the read pins of bank 1 and
-# lane 1 level with those of bank 0. The lane multiplexer selects sit in the
-# middle of the channel, between the banks. The placer then keeps the rotator and
+# lane 1 level with those of bank 0. Each copy of the lane multiplexer
+# selects sits in the middle of the 64-bit slice that it serves. The placer
+# then keeps the rotator and
 # the lane multiplexers in the channel, and only the lane bits cross the east
 # column. The anchors are fixed for global placement and freed for
 # legalisation. Pin i of a turn macro is centred 0.06 + 0.144 i um (read) or
@@ -209,8 +210,10 @@ foreach inst [$block getInsts] {
         set macro [lindex $turn_rams [expr {$lane == 0 ? 3 : 1}]]
         place_anchor $inst [pin_height $macro [expr {0.06 + 0.144 * $bit}]] east
         incr lane_anchors
-    } elseif {[regexp {^u_turn\.read_(bank|odd)2_q} $name -> select]} {
-        place_anchor $inst [expr {$select eq "bank" ? $half - 4.0 : $half + 4.0}] east
+    } elseif {[regexp {^u_turn\.read_(bank|odd)2_q\\?\[([0-9]+)\\?\]} $name -> select copy]} {
+        set macro [lindex $turn_rams [expr {$copy < 4 ? 3 : 1}]]
+        set bit   [expr {64 * ($copy % 4) + ($select eq "bank" ? 16 : 48)}]
+        place_anchor $inst [pin_height $macro [expr {0.06 + 0.144 * $bit}]] east
         incr select_anchors
     } elseif {[regexp {^ram_write_data\\?\[([0-9]+)\\?\]} $name -> index]} {
         set macro [lindex $turn_rams [expr {$index / 256}]]
@@ -219,7 +222,7 @@ foreach inst [$block getInsts] {
         incr write_anchors
     }
 }
-if {$lane_anchors != 512 || $write_anchors != 1024 || $select_anchors < 2} {
+if {$lane_anchors != 512 || $write_anchors != 1024 || $select_anchors != 16} {
     error "anchors: found $lane_anchors lane, $write_anchors write-data and $select_anchors select flops"
 }
 puts "anchors: $lane_anchors lane, $write_anchors write-data and $select_anchors select flops"
@@ -317,31 +320,52 @@ edge_row $apb_pins south [expr {2 * $H - 8.0 - 0.384 * [llength $apb_pins]}] 0.3
 # ----------------------------------------------------------------------------
 # Power grid
 # ----------------------------------------------------------------------------
-# Followpin rails on M1 and M2, a mesh on M8 and M9, and M5 straps that carry
-# the rails and the macros' M4 pins up to it. M6 and M7 hold only the via
-# stacks between M5 and M8, whose pads block every M6 track under an M8
-# strap, so M8 is kept narrow. Cut pitches keep pdngen's via arrays within
-# the V6 and V8 spacing rules.
+# Followpin rails on M1 and M2, M5 straps over the rows and the macros' M4
+# pins, and a dense M8 and M9 mesh that spreads the bump current. M6 and M7
+# hold only the via stacks from M5 to M8.
 add_global_connection -net VDD -pin_pattern {^VDD$} -power
 add_global_connection -net VSS -pin_pattern {^VSS$} -ground
 global_connect
 set_voltage_domain -name CORE -power VDD -ground VSS
 
+# Core grid
+# The M5 offset puts a VDD strap at each edge of the 6.5 um FIFO channel,
+# whose clock buffers otherwise hang 5 um out on the rails. M8 and M9 share
+# one 8 um lattice, so that every bump of the 40 um grid lands on a crossing
+# of its own net, and keep the 1 um spacing that the deck wants beside wide
+# metal.
 define_pdn_grid -name core -voltage_domains CORE -pins M9
 add_pdn_stripe -grid core -layer M1 -width 0.018 -pitch 0.54 -offset 0 -followpins
 add_pdn_stripe -grid core -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpins
-add_pdn_stripe -grid core -layer M5 -width 0.12  -spacing 5.28 -pitch 10.8 -offset 2.7
-add_pdn_stripe -grid core -layer M8 -width 0.8   -spacing 9.2  -pitch 20.0 -offset 4.0
-add_pdn_stripe -grid core -layer M9 -width 1.6   -spacing 8.4  -pitch 20.0 -offset 4.0
+add_pdn_stripe -grid core -layer M5 -width 0.216 -spacing 2.484 -pitch 5.4 -offset 1.6
+add_pdn_stripe -grid core -layer M8 -width 2.0   -spacing 2.0   -pitch 8.0 -offset 1.0
+add_pdn_stripe -grid core -layer M9 -width 2.0   -spacing 2.0   -pitch 8.0 -offset 1.0
+
+# Four rows of cuts keep each M6 pad of the M5-to-M8 stacks 0.294 um tall,
+# inside the 0.64 um limit of M6 and off its 64 nm multiples. A cut pitch of
+# 0.078 um across the strap keeps V6 and V7 45 nm apart and makes the M7
+# pads 0.188 and 0.344 um wide, again off the 64 nm multiples.
 add_pdn_connect -grid core -layers {M1 M2}
 add_pdn_connect -grid core -layers {M2 M5}
-add_pdn_connect -grid core -layers {M5 M8} -cut_pitch {0.34 0.08}
+add_pdn_connect -grid core -layers {M5 M8} -cut_pitch {0.078 0.08} -max_rows 4
 add_pdn_connect -grid core -layers {M8 M9} -cut_pitch 0.114
 
-define_pdn_grid -name macros -macro -cells {fakeregfile_64x64 fakeram7_256x256} \
-    -voltage_domains CORE -halo [lrepeat 4 $macro_halo]
-add_pdn_stripe -grid macros -layer M5 -width 0.12 -spacing 1.8 -pitch 3.84 -offset 0.6
-add_pdn_connect -grid macros -layers {M4 M5}
-add_pdn_connect -grid macros -layers {M5 M8} -cut_pitch {0.34 0.08}
+# Macro grids
+# VDD and VSS straps alternate every 0.6 um over a FIFO macro, which draws
+# 10 mA from 8.36 um, and stand in pairs 9.6 um apart over a turn macro. One
+# pair sits on the centre line of each macro. The halo is wider in y than
+# the rows' 2.16 um, so that no core strap is left in the 0.24 um between two
+# rows of macros.
+set pdn_halo [list $macro_halo 2.4]
+
+define_pdn_grid -name fifo_rams -macro -cells fakeregfile_64x64 -voltage_domains CORE -halo $pdn_halo
+add_pdn_stripe -grid fifo_rams -layer M5 -width 0.408 -spacing 0.192 -pitch 1.2 -offset 0.28
+add_pdn_connect -grid fifo_rams -layers {M4 M5}
+add_pdn_connect -grid fifo_rams -layers {M5 M8} -cut_pitch {0.078 0.08} -max_rows 4
+
+define_pdn_grid -name turn_rams -macro -cells fakeram7_256x256 -voltage_domains CORE -halo $pdn_halo
+add_pdn_stripe -grid turn_rams -layer M5 -width 0.408 -spacing 0.192 -pitch 9.6 -offset 6.725
+add_pdn_connect -grid turn_rams -layers {M4 M5}
+add_pdn_connect -grid turn_rams -layers {M5 M8} -cut_pitch {0.078 0.08} -max_rows 4
 
 pdngen

@@ -28,6 +28,9 @@ set vt_extra_reads   {R}
 set synth_period_ps  1000
 set dont_use_cells   {*x1p*_ASAP7* *xp*_ASAP7* DFFHQx4_ASAP7_75t_* DFFLQ* DFFLQN* SDF* ICG* *_ASAP7_75t_R}
 
+# Select copies of the lane multiplexers, one flop for each 64-bit slice
+set kept_copies      {u_turn.read_bank2_q 8 u_turn.read_odd2_q 8}
+
 # ----------------------------------------------------------------------------
 # Floorplan
 # ----------------------------------------------------------------------------
@@ -57,3 +60,4 @@ set scan_chains {
 # Placement
 # ----------------------------------------------------------------------------
 set place_density    0.60
+set port_buffer      BUFx4_ASAP7_75t_L
