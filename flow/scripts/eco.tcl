@@ -27,6 +27,9 @@ set block [ord::get_db_block]
 # ----------------------------------------------------------------------------
 # Extraction
 # ----------------------------------------------------------------------------
+# Clock nets are dont_touch through the repair, and marked ahead of the
+# parasitics, which the marking would leave out of step otherwise.
+clock_nets_dont_touch 1
 define_process_corner -ext_model_index 0 X
 extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
 write_spef $build/$output.$mode.spef
@@ -74,7 +77,6 @@ foreach inst [$block getInsts] {
 }
 
 global_route -start_incremental
-clock_nets_dont_touch 1
 if {$mode eq "func"} {
     repair_design
     repair_timing -setup -repair_tns 100

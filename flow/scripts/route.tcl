@@ -79,7 +79,10 @@ if {$phase eq "detail"} {
 
     # Neither the Liberty nor the SDC sets a fanout limit, and the fanout count
     # crashes OpenSTA here (signal 11 in CheckFanouts), so it is not taken.
-    clock_nets_dont_touch 1
+    # repair_design passes over clock nets by itself. With the clock nets
+    # dont_touch it stopped on the global-route parasitics (EST-0104), so
+    # they are marked only for the timing repair, with the parasitics
+    # estimated again after.
     set violations [expr {[sta::max_slew_violation_count] + [sta::max_capacitance_violation_count]}]
     puts "figure grt slew and capacitance violations $violations"
     if {$violations} {
@@ -87,8 +90,9 @@ if {$phase eq "detail"} {
         global_route -start_incremental
         detailed_placement
         global_route -end_incremental {*}$congestion_args
-        estimate_parasitics -global_routing
     }
+    clock_nets_dont_touch 1
+    estimate_parasitics -global_routing
 
     # scan_en is left free during repair, as in the tree stage, so that the
     # shift paths through the clock gates get hold repair too.

@@ -58,13 +58,13 @@ proc refresh {} {
         estimate_parasitics -placement
     }
 }
+clock_nets_dont_touch 1
 refresh
 report_slack_figures ${stage}_shift_before
 
 if {$routed} { global_route -start_incremental }
 set hold_cells [get_lib_cells {*/HB1xp67_ASAP7_75t_L */HB2xp67_ASAP7_75t_L */HB3xp67_ASAP7_75t_L */HB4xp67_ASAP7_75t_L}]
 unset_dont_use $hold_cells
-clock_nets_dont_touch 1
 set hold_stopped [catch { repair_timing -hold -hold_margin 15 } hold_message]
 if {$hold_stopped} { puts "WARNING: hold repair stopped: $hold_message" }
 set_dont_use $hold_cells
