@@ -4,7 +4,7 @@
 # ============================================================================
 
 .PHONY: signoff signoff-parts signoff-summary signoff-build signoff-command \
-	signoff-reset-x signoff-scan signoff-latency signoff-own-checks signoff-floorplan
+	signoff-reset-x signoff-scan signoff-latency signoff-own-checks signoff-floorplan signoff-handoff
 
 FINAL_ODB  := $(BUILD)/6_final.odb
 FINAL_V    := $(BUILD)/6_final.v
@@ -17,7 +17,7 @@ SIGNOFF_STATUS ?= build/signoff_parts
 # simulations on one each, the own checks on four.
 SIGNOFF_JOBS   ?= 4
 
-SIGNOFF_PARTS := command reset-x scan latency own-checks floorplan
+SIGNOFF_PARTS := command reset-x scan latency own-checks floorplan handoff
 
 # ----------------------------------------------------------------------------
 # Run
@@ -81,6 +81,10 @@ signoff-own-checks:
 signoff-floorplan:
 	$(call signoff_part,floorplan,$(MAKE) --no-print-directory check-floorplan \
 		FLOORPLAN_DB=$(BUILD)/2_floorplan.odb PLACED_DB=$(FINAL_ODB))
+
+# The hand-off views and their checks, two sessions at a time
+signoff-handoff:
+	$(call signoff_part,handoff,$(MAKE) --no-print-directory -j 2 handoff THREADS=2)
 
 # ----------------------------------------------------------------------------
 # Summary
