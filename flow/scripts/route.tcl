@@ -74,15 +74,18 @@ if {$phase eq "detail"} {
     # ------------------------------------------------------------------------
     # Repair on global-route parasitics
     # ------------------------------------------------------------------------
+    # The pads of the balance leave nets marked invalid, which a global-route
+    # estimate does not clear, and repair_design then stops (EST-0104). A
+    # placement estimate clears them first.
+    estimate_parasitics -placement
     estimate_parasitics -global_routing
     report_slack_figures grt_balanced
 
     # Neither the Liberty nor the SDC sets a fanout limit, and the fanout count
     # crashes OpenSTA here (signal 11 in CheckFanouts), so it is not taken.
-    # repair_design passes over clock nets by itself. With the clock nets
-    # dont_touch it stopped on the global-route parasitics (EST-0104), so
-    # they are marked only for the timing repair, with the parasitics
-    # estimated again after.
+    # repair_design passes over clock nets by itself, so they are marked
+    # dont_touch only for the timing repair, and the parasitics estimated
+    # again after the marking.
     set violations [expr {[sta::max_slew_violation_count] + [sta::max_capacitance_violation_count]}]
     puts "figure grt slew and capacitance violations $violations"
     if {$violations} {
@@ -92,6 +95,7 @@ if {$phase eq "detail"} {
         global_route -end_incremental {*}$congestion_args
     }
     clock_nets_dont_touch 1
+    estimate_parasitics -placement
     estimate_parasitics -global_routing
 
     # scan_en is left free during repair, as in the tree stage, so that the

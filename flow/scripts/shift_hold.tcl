@@ -51,7 +51,10 @@ dict for {port cells} $trees {
 }
 
 set routed [expr {[grt::have_routes]}]
+# A placement estimate ahead of the global-route one clears the nets that
+# earlier edits left invalid, on which repair stops (EST-0104).
 proc refresh {} {
+    estimate_parasitics -placement
     if {$::routed} {
         estimate_parasitics -global_routing
     } else {
