@@ -127,7 +127,12 @@ foreach sink $sinks {
     }
 }
 
-read_spef $spef
+# Without a SPEF the second set comes from the global route.
+if {$spef eq ""} {
+    estimate_parasitics -global_routing
+} else {
+    read_spef $spef
+}
 report_worst_slack -max
 foreach sink $sinks {
     lassign $sink pin branch chain leaf

@@ -50,36 +50,19 @@ if {$phase eq "detail"} {
     # ASAP7 has no antenna rules in its technology LEF, so repair_antennas
     # and check_antennas have nothing to judge and are left out.
 
-    # ------------------------------------------------------------------------
-    # Leaf balance on global-route parasitics
-    # ------------------------------------------------------------------------
-    # The leaves were balanced on placement parasitics in the tree stage. The
-    # global route gives each clock net its layers and detours, so the
-    # leaves are balanced again on its parasitics, with new pads only.
-    source $block_dir/clock_edit.tcl
-    estimate_parasitics -global_routing
-    report_slack_figures grt
-    proc refresh_global {} {
-        detailed_placement
-        global_route -end_incremental {*}$::congestion_args
-        estimate_parasitics -global_routing
-        global_route -start_incremental
-    }
-    set refresh_parasitics refresh_global
-    global_route -start_incremental
-    balance_leaves 30.0
-    detailed_placement
-    global_route -end_incremental {*}$congestion_args
+    # The clock leaves are balanced in the tree stage only, on placement
+    # parasitics with M5 wire resistance, which came within 6 ps of the
+    # extracted latencies on every branch of R13. On global-route parasitics
+    # the latest clk_core flop came out 22 ps (dev run R14) and 62 ps (first
+    # closing attempt) later than on the placement estimate, and balancing
+    # to it there added up to 2,847 pads and left the incremental route
+    # congested.
 
     # ------------------------------------------------------------------------
     # Repair on global-route parasitics
     # ------------------------------------------------------------------------
-    # The pads of the balance leave nets marked invalid, which a global-route
-    # estimate does not clear, and repair_design then stops (EST-0104). A
-    # placement estimate clears them first.
-    estimate_parasitics -placement
     estimate_parasitics -global_routing
-    report_slack_figures grt_balanced
+    report_slack_figures grt
 
     # Neither the Liberty nor the SDC sets a fanout limit, and the fanout count
     # crashes OpenSTA here (signal 11 in CheckFanouts), so it is not taken.
