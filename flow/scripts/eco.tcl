@@ -61,13 +61,14 @@ if {$found == 0} {
 # ----------------------------------------------------------------------------
 # Repair
 # ----------------------------------------------------------------------------
-# Every placed cell is locked, so that legalisation moves only the new and
-# resized ones, and its master and place are kept to find what changed.
+# Filler comes out first. Every placed cell is then locked, so that
+# legalisation moves only the new and resized ones, and its master and place
+# are kept to find what changed.
+remove_fillers
 set before {}
 foreach inst [$block getInsts] {
     dict set before [$inst getName] [list [[$inst getMaster] getName] {*}[$inst getLocation]]
 }
-remove_fillers
 set locked {}
 foreach inst [$block getInsts] {
     if {[$inst getPlacementStatus] eq "PLACED"} {
@@ -88,6 +89,16 @@ repair_timing -hold -hold_margin 10
 set_dont_use $hold_cells
 clock_nets_dont_touch 0
 report_vt_share $vt_fast_share
+
+# Resized cells are freed with the new ones, since a wider cell may overlap
+# its locked neighbour.
+foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {[$inst getPlacementStatus] eq "LOCKED" && [dict exists $before $name]
+            && [[$inst getMaster] getName] ne [lindex [dict get $before $name] 0]} {
+        $inst setPlacementStatus PLACED
+    }
+}
 detailed_placement
 foreach inst $locked {
     if {[$inst getPlacementStatus] eq "LOCKED"} { $inst setPlacementStatus PLACED }
