@@ -58,6 +58,16 @@ if {$found == 0} {
     exit
 }
 
+# The incremental route of the repair is held back. On a trial on the R13
+# routed database its detailed route reported 1,031,842 markers in its
+# first pass, since the global route rebuilt guides for every net, so the
+# stage measures and passes the database on unchanged unless ECO_ROUTE is 1.
+if {![info exists ::env(ECO_ROUTE)] || $::env(ECO_ROUTE) ne "1"} {
+    puts "eco $mode: $found violations left unrepaired, the ECO route is held back"
+    write_stage $output $build/5_route.sdc
+    exit
+}
+
 # ----------------------------------------------------------------------------
 # Repair
 # ----------------------------------------------------------------------------
