@@ -8,7 +8,8 @@ Run Table
 =========
 
 Each run of the flow that decided something is listed in the following
-table, with its record. Slack is at SS with 5% OCV and the clock
+table, with its record: runs/r14_clock_trees.rst for R14 and R15, and
+runs/r16_closure.rst for R16. Slack is at SS with 5% OCV and the clock
 uncertainties; before the clock tree it rests on ideal clocks and placement
 wire estimates. Hold, overflow and DRC are blank where the stage was not
 reached.
@@ -34,4 +35,11 @@ R11    lower turn row flipped       placement   -110.7       -140.8       -     
 R12    both turn rows flipped       placement   +17.8        0            -       53           -      9,497
 R13    first route to GDS, whole    routed      -48.0        -252         +1.5    0            161    10,576
        sign-off run
+R14    select copies, port          global      -12.4        -65.4        +15.0   0            -      -
+       buffers, leaf and port       route
+       balance, shift hold (dev)
+R15    first closing attempt        global      -166.2       -987.2       -23.2   -            -      -
+       (stopped)                    route
+R16    closing run, leaf balance    global      -4.1         -6.2         +13.5   0            -      -
+       in the clock stage only      route
 =====  ===========================  ==========  ===========  ===========  ======  ===========  =====  ===========
