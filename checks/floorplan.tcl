@@ -258,13 +258,29 @@ puts "FIGURE scan_flops $scan"
 puts "FIGURE plain_flops $plain"
 if {$plain} { fail "$plain flops are not scan flops" }
 if {$enable_open} { fail "$enable_open scan flops have SE off scan_en" }
+# The port buffer and any hold buffers of the shift path lie between a
+# scan_in port and its first scan input, so the search passes through
+# buffers.
+proc reaches_scan_input {net} {
+    for {set depth 0} {$depth < 64 && $net ne "NULL"} {incr depth} {
+        set next "NULL"
+        foreach iterm [$net getITerms] {
+            if {[[$iterm getMTerm] getName] eq "SI"} { return 1 }
+            set master [[[$iterm getInst] getMaster] getName]
+            if {[$iterm isInputSignal] && [regexp {^(BUF|HB)} $master]} {
+                set next [[[$iterm getInst] findITerm Y] getNet]
+            }
+        }
+        set net $next
+    }
+    return 0
+}
+
 set stitched 0
 for {set chain 0} {$chain < 8} {incr chain} {
     set net [[$block findBTerm "scan_in\[$chain\]"] getNet]
     if {$net eq "NULL"} continue
-    foreach iterm [$net getITerms] {
-        if {[[$iterm getMTerm] getName] eq "SI"} { incr stitched; break }
-    }
+    if {[reaches_scan_input $net]} { incr stitched }
 }
 puts "FIGURE scan_chains $stitched"
 if {$stitched != 0 && $stitched != 8} { fail "$stitched of 8 chains reach a scan input" }
