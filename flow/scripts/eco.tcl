@@ -52,9 +52,17 @@ proc violations {mode} {
 
 set found [violations $mode]
 puts "figure eco $mode violations before $found"
+# Extraction drops the router's patches from the database in memory, so a
+# stage that changes nothing passes its input file on as it is.
+proc pass_on {} {
+    global build input output
+    file copy -force $build/$input.odb $build/$output.odb
+    file copy -force $build/5_route.sdc $build/$output.sdc
+}
+
 if {$found == 0} {
     puts "eco $mode: nothing to repair"
-    write_stage $output $build/5_route.sdc
+    pass_on
     exit
 }
 
@@ -64,7 +72,7 @@ if {$found == 0} {
 # stage measures and passes the database on unchanged unless ECO_ROUTE is 1.
 if {![info exists ::env(ECO_ROUTE)] || $::env(ECO_ROUTE) ne "1"} {
     puts "eco $mode: $found violations left unrepaired, the ECO route is held back"
-    write_stage $output $build/5_route.sdc
+    pass_on
     exit
 }
 
