@@ -34,51 +34,70 @@ flops near the register file, each with a branch of its own.
 ========
 
 The gate positions are listed in the following table (um, lower left of the
-die at 0, 0). They come from the clock stage of the routed run R13.
+die at 0, 0). They come from the clock stage of the closing run R16.
 
 ==========  ========  =================  =================
 Gate        Flops     Box centre         Placed
 ==========  ========  =================  =================
-u_cg_read   1,746     125.23, 98.69      120.73, 98.69
-u_cg_frame  1,845     131.68, 88.42      121.18, 88.42
-u_cg_turn   1,603     154.79, 91.80      160.79, 91.80
-u_cg_lane   4,660     235.76, 92.07      235.76, 86.07
-u_cg_host   163       10.45, 26.19       24.56, 101.24
+u_cg_read   1,746     108.38, 95.04      108.38, 95.04
+u_cg_frame  1,845     132.25, 85.59      120.75, 85.59
+u_cg_turn   1,617     148.18, 91.94      161.18, 91.94
+u_cg_lane   4,660     216.03, 93.69      216.03, 86.19
+u_cg_host   163       12.23, 16.20       24.56, 101.24
 ==========  ========  =================  =================
+
+Below the gates, every leaf whose earliest flop lies more than 30 ps ahead
+of the latest clk_core flop is padded at its input, and clk_host and clk_apb
+are padded at their ports to clk_core's latest flop, so that the three trees
+meet in shift mode (runs/r14_clock_trees.rst).
 
 3. Latency and Enable Slack
 ===========================
 
-The per-region latency and the setup slack of each gate enable are given in
-the following table, from the own clock and gate checks on the routed and
-extracted database of run R13. Trunk latency runs from the clk_core port to
+The trunk latency and the setup slack of each gate enable are given in the
+following table, from the own clock and gate checks on the routed and
+extracted database of run R16. Trunk latency runs from the clk_core port to
 the gate's clock pin.
 
 ==========  =============  ==============  ===============
 Gate        Trunk, SS      Trunk, FF       Enable slack,
                                            SS
 ==========  =============  ==============  ===============
-u_cg_read   77.8 ps        47.7 ps         +577.6 ps
-u_cg_frame  81.5 ps        51.3 ps         +519.6 ps
-u_cg_turn   79.4 ps        49.1 ps         +581.5 ps
-u_cg_lane   82.1 ps        51.0 ps         +573.2 ps
-u_cg_host   -              -               +823.6 ps
+u_cg_read   79.7 ps        49.2 ps         +608.3 ps
+u_cg_frame  83.9 ps        53.2 ps         +626.0 ps
+u_cg_turn   81.3 ps        50.4 ps         +590.9 ps
+u_cg_lane   84.4 ps        52.9 ps         +596.0 ps
+u_cg_host   -              -               +809.9 ps
 ==========  =============  ==============  ===============
 
-The clk_core trunk is 77.8 to 82.1 ps at SS, within the limit of 170 ps,
-with a spread of 4.3 ps against 20 ps. clk_core reaches its flops within
-334.7 ps at SS, inside the 350 ps limit, but their skew is 151.1 ps at SS
-and 112.1 ps at FF, against 80 ps. clk_host reaches its flops within
-219.4 ps with 29.4 ps of skew. The macro clock lead at FF is 8.7 ps (FIFO
-read), 0.6 ps (corner turn) and 9.1 ps (FIFO write) at the clock stage,
-against 45 ps, so the macro hold is met by hold buffers.
+The per-region flop latency at SS on the extracted parasitics of R16 is
+given in the following table (``make branches``).
+
+=====================  ======  ============  ============
+Region                 Flops   Earliest      Latest
+=====================  ======  ============  ============
+clk_core, u_cg_read    1,746   275.2 ps      312.0 ps
+clk_core, u_cg_frame   1,845   291.4 ps      366.5 ps
+clk_core, u_cg_turn    1,617   290.0 ps      337.6 ps
+clk_core, u_cg_lane    4,660   284.8 ps      321.6 ps
+clk_core, ungated      82      291.9 ps      325.4 ps
+clk_host, u_cg_host    163     297.4 ps      309.2 ps
+clk_host, ungated      1,080   292.4 ps      315.6 ps
+=====================  ======  ============  ============
+
+The clk_core trunk is 79.7 to 84.4 ps at SS, within the limit of 170 ps,
+with a spread of 4.7 ps against 20 ps (4.0 ps at FF). clk_core reaches its
+flops within 366.5 ps at SS (253.8 ps at FF) with a skew of 91.4 ps at SS,
+79.3 ps at TT and 82.3 ps at FF, against 350 and 80 ps. clk_host reaches
+its flops within 315.6 ps with 23.3 ps of skew.
 
 4. Open Items
 =============
 
-* clk_core skew after extraction (151 ps at SS).
-* The macro clock lead, which more padding of the macro branches would buy
-  only with clk_core insertion beyond 350 ps.
-* In shift mode the clk_apb tree (about 106 ps) is not balanced to the
-  clk_core trees (about 300 ps), which gives hold misses of up to 134 ps on
-  the configuration copies.
+* Insertion and skew of clk_core after extraction. Eight flops of the
+  frame region (``bank4``, ``index4``, ``index5``) hang on one leaf buffer,
+  ``clk_leaf_8``, that the clock stage added for flops moved off an
+  upper-level net. It stands at the centroid of flops spread along that
+  net, and its wire puts them at 366.5 ps against 320.9 ps on the estimate.
+  Without it the latest flop is at about 337 ps. The next step is one leaf
+  buffer for each cluster of moved flops.

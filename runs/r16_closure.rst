@@ -126,3 +126,33 @@ left resized cells locked, and legalisation stopped on their overlaps
 (DPL-0033). The stage therefore passes the database on unchanged unless
 ``ECO_ROUTE=1``, and the last violations of the closing run are not
 repaired by ECO. This stays open.
+
+8. Results
+==========
+
+The figures of each class before and after are given in the following
+table. R16 figures are from its sign-off run and own scripts
+(runs/r16_signoff.rst).
+
+=================================  ==================  ==================  ======
+Class                              R13                 R16                 State
+=================================  ==================  ==================  ======
+setup at SS, func                  -48.0 ps, 18        -79.6 ps, 20        missed
+shift hold, sign-off               -134 ps, 150        -10.3 ps, 1         missed
+shift hold, own, scan_en free      -133.8 ps           -5.9 ps             missed
+clk_core skew SS / TT / FF         151.1/123.2/112.1   91.4/79.3/82.3      missed
+clk_core insertion at SS           334.7 ps            366.5 ps            missed
+clock-pin slew                     216.9 ps            within 60 ps        met
+macro hold at FF (R7)              16.2 / 13.8 ps      65.2 / 63.1 ps      met
+slew, electrical                   48.4 ns, 157 pins   452 ps, 234 pins    missed
+unbuffered ports                   40                  1 (scan_in[5])      missed
+static IR drop                     11.5% / 17.3%       pass                met
+DRC at the grid stacks             161 markers         see second pass     -
+=================================  ==================  ==================  ======
+
+Setup and slew now miss on routed wires of the enable trees of the lane
+and write-data registers, which the held-back ECO repair would size. The
+clk_core skew and insertion miss on one leaf buffer of the clock stage
+(doc/trunk_plan.rst, section 4). Both remaining clock attempts, branch
+balance (R13) and leaf balance (R16), are counted against the skew target;
+a third, one leaf buffer for each cluster of moved flops, was not run.

@@ -40,6 +40,6 @@ R14    select copies, port          global      -12.4        -65.4        +15.0 
        balance, shift hold (dev)
 R15    first closing attempt        global      -166.2       -987.2       -23.2   -            -      -
        (stopped)                    route
-R16    closing run, leaf balance    global      -4.1         -6.2         +13.5   0            -      -
-       in the clock stage only      route
+R16    closing run, leaf balance    routed      -79.6        -339.6       +8.6    0            0      -
+       in the clock stage only                                                                 (router)
 =====  ===========================  ==========  ===========  ===========  ======  ===========  =====  ===========

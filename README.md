@@ -7,24 +7,27 @@ slots, scrambles them, and hands two oFEC encoder lanes 256 block-aligned bits
 per request. The block is one flat ASAP7 level, `vihren_fa`, at 1.0 GHz, with
 about 74,000 placed cells and 12 SRAM macros in an L-shaped outline.
 
-![Routed vihren_fa, run R13](runs/r13_route.png)
-
 The specification is in [doc/spec.rst](doc/spec.rst), the ports and registers
 in [doc/interface.rst](doc/interface.rst), the review findings in
 [doc/design_review.rst](doc/design_review.rst), and the clock trunk hand-off
 note in [doc/trunk_plan.rst](doc/trunk_plan.rst). Run records are in
-[runs/](runs/runs.rst), and the whole sign-off run in
-[runs/r13_signoff.rst](runs/r13_signoff.rst).
+[runs/](runs/runs.rst), and the sign-off run of the closing layout in
+[runs/r16_signoff.rst](runs/r16_signoff.rst).
 
 ## Status
 
-The design is **not signed off**. The closing run R16, `make signoff` from a
-clean checkout of commit `9f267e8` at eight threads, was in its detailed
-route when this state landed; its sign-off verdict is not in yet. The
-figures marked R16 below come from its stages up to the repaired global
-route. The sign-off figures are still those of run R13 (layout of commit
-`e335eb0`, whole sign-off run at `570f3d4`, SIGNOFF OPEN), marked R13. The
-RTL is frozen at commit `62dcdf6`.
+The design is **not signed off**. The closing run R16 built the layout with
+`make signoff` from a clean checkout at eight threads (commits `9f267e8` to
+`dad177e`, see runs/r16_closure.rst section 1 for what was pulled during the
+run) and ends with setup at SS, shift-mode hold on one input path, slew
+and the clk_core insertion and skew still missed. Each miss stands in
+`signoff/pending` with its cause and figure. The figures below come from
+R16, from its first `signoff run` and the project's own scripts on its final
+files. Routing, LVS and DRC are taken from the second `signoff run`, after
+the ECO stage was corrected to pass its routed database on unextracted
+(runs/r16_closure.rst). The RTL is frozen at commit `62dcdf6`.
+
+![Routed vihren_fa, run R16](runs/r16_route.png)
 
 Since R13 the flow keeps the eight slice copies of the lane-multiplexer
 selects, gives every constant pin its own tie cell and every signal port a
@@ -32,42 +35,52 @@ buffer, balances the clock leaves and the clk_host and clk_apb trees to
 clk_core, and repairs shift-mode hold in sessions of its own. The scripted
 ECO stage (`make eco`) measures the routed database in both modes, but its
 repair route is held back, because on a trial it rebuilt the routes of
-every net; the last violations are therefore not repaired by ECO. The power grid is
+every net, so the last violations are not repaired. The power grid is
 derived in section 8 of the specification. The run records are
-[runs/r14_clock_trees.rst](runs/r14_clock_trees.rst) and
-[runs/r16_closure.rst](runs/r16_closure.rst).
+[runs/r14_clock_trees.rst](runs/r14_clock_trees.rst),
+[runs/r16_closure.rst](runs/r16_closure.rst) and
+[runs/r16_signoff.rst](runs/r16_signoff.rst).
 
 The targets of the specification are listed against the measured figures in
 the following table. Every figure that involves a macro rests on its
 typical-only timing view, so it is an estimate.
 
-| Target | Limit | Measured | Source | State |
+| Target | Limit | Measured (R16) | Source | State |
 |---|---|---|---|---|
-| Payload throughput (workload run) | at least 401.56 Gb/s | 401.56 Gb/s | signoff bench, commit `9f267e8` | met |
+| Payload throughput (workload run) | at least 401.56 Gb/s | 401.56 Gb/s | signoff bench | met |
 | Bench runs | all pass | 12 of 12, two with unknown macro contents | signoff bench | met |
 | Line and branch coverage | 90% | 100% and 100% | signoff coverage | met |
 | Mutants caught | 85% of 30, 70% of 20 control | 30 of 30, 17 of 20 | signoff mutants | met |
-| Setup WNS at SS, func | 0 ps | R13 -48.0 ps; R16 -4.1 ps at global route | signoff slack (R13); flow (R16) | open |
-| Hold, shift | 0 ps | R13 -134 ps; R16 +18.2 ps at global route | signoff slack (R13); flow (R16) | open |
-| DRC | clean | R13 161 markers; grid alone clean on the R13 placement | signoff drc | open |
-| Static IR drop | 3% per rail | R13 11.5% and 17.3%; new grid 2.10% and 2.23% on the R13 database | signoff ir | open |
-| Clock-pin slew | 60 ps | R13 216.9 ps on 3 pins at TT | signoff clocks | open |
-| Electrical (slew, port buffers) | clean | R13 48 ns at the reset synchronisers, 40 unbuffered ports | signoff electrical | open |
-| Insertion, skew, clk_core | 350 ps, 80 ps | R13 334.7 and 151.1 ps extracted; R16 325.5 and 42.5 ps on the placement estimate | own clock check (R13); clock stage (R16) | open |
-| Macro hold slack at FF | at least 45 ps | R13 16.2 and 13.8 ps | own macro hold check | open |
+| Setup WNS at SS, func | 0 ps | -79.6 ps on 20 endpoints (R13 -48.0) | signoff slack | missed |
+| Setup at TT and FF, shift setup | 0 ps | met | signoff slack | met |
+| Hold, func | 0 ps | met at SS, TT and FF (+8.6 ps at FF, flow) | signoff slack | met |
+| Hold, shift | 0 ps | -10.3 ps on one input path (R13 -134 ps on 150) | signoff slack | missed |
+| Equivalence, RTL, structure, crossings, gate-level workload | pass | pass | signoff | met |
+| Static IR drop | 3% per rail | pass at the 37 VDD and 26 VSS bumps | signoff ir | met |
+| Clock-pin slew | 60 ps | pass (R13 216.9 ps) | signoff clocks | met |
+| Electrical (slew) | 320 ps | 234 pins over at SS, worst 452 ps (R13 reset slew 48 ns gone) | signoff electrical | missed |
+| Routing, LVS, DRC | clean | see runs/r16_signoff.rst | signoff routing, lvs, drc | see record |
+| Insertion, skew, clk_core, both modes | 350 ps, 80 ps | 366.5 ps, 91.4 ps at SS (79.3 TT, 82.3 FF); R13 334.7 and 151.1 | own clock check | missed |
+| Insertion, skew, clk_host, both modes | 350 ps, 80 ps | 315.6 ps, 23.3 ps | own clock check | met |
+| Trunk latency and spread | 170 ps, 20 ps | 84.4 ps, 4.7 ps at SS | own clock check | met |
+| Gate-enable setup slack | not negative | +590.9 ps or more | own gate check | met |
+| Macro hold slack at FF (R7) | at least 45 ps | 65.2 ps (64x64), 63.1 ps (256x256) | own macro hold check | met |
+| Shift mode with scan_en free | not negative | setup +594 ps, hold -5.9 ps at SS (+3.1 at FF) | own shift check | missed |
+| Scan chains | 8, flushed | 8 chains | own scan check on the final netlist | met |
 | Latency, FIFO read to lane output | at most 176 cycles | 151 cycles over every read | latency monitor | met |
-| SLVT share | at most 35% | R16 2.1% at global route | flow | met |
-| Utilisation over the L | 48% at start | 47.1% at start (R13) | own floorplan check | met |
+| SLVT share | at most 35% | 2.08% | own cell check | met |
+| Utilisation over the L | 48% at start | 47.2% | own floorplan check | met |
 
 Three control mutants survive. Each was compared at every port over all
 tests and is invisible there: the read gate's enable held open only clocks
 registers whose inputs are then zero, and the inverted reset values of
 `line_active_q` and `u_apb.host_send_q` act only in a cycle whose effect the
-datapath clear or the next configuration transfer hides
-(doc/interface.rst, runs/r16_closure.rst). A core reset alone during host
-traffic lets the FIFO fill and may count one overflow, as
-doc/interface.rst states. Every open sign-off item stands in
-`signoff/pending` once the closing run has measured it.
+datapath clear or the next configuration transfer hides. A core reset alone
+during host traffic lets the FIFO fill and may count one overflow, as
+doc/interface.rst states. The four-state reset run on the R16 netlist was
+stopped with the first sign-off pass and has not been repeated; it passed on
+the R13 netlist with unknown macro contents. Release 1.0 was not made,
+because items remain open.
 
 ## Tools
 
