@@ -147,7 +147,7 @@ macro hold at FF (R7)              16.2 / 13.8 ps      65.2 / 63.1 ps      met
 slew, electrical                   48.4 ns, 157 pins   452 ps, 234 pins    missed
 unbuffered ports                   40                  1 (scan_in[5])      missed
 static IR drop                     11.5% / 17.3%       pass                met
-DRC at the grid stacks             161 markers         see second pass     -
+DRC at the grid stacks             161 markers         40 M6.W.3 (west)    missed
 =================================  ==================  ==================  ======
 
 Setup and slew now miss on routed wires of the enable trees of the lane

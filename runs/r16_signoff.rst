@@ -111,3 +111,48 @@ The floorplan check first reported 1 of 8 chains on the final database,
 because it wanted each scan_in port net on an SI pin and the port and hold
 buffers now stand between them. It now follows buffers (8 of 8, and 7 of 8
 with scan_in[0] disconnected).
+
+5. Second Pass
+==============
+
+After the ECO stage was corrected, ``make signoff`` ran again from the ECO
+stage on commit ``dad177e``. Its lines that are not a plain pass were the
+following.
+
+.. code-block:: text
+
+   PASS  lvs          7 of 7 items passed
+   PASS  routing      6 of 6 items passed
+   OPEN  electrical   6 of 13 items passed (slew 234 pins at SS, scan_in[5] unbuffered)
+   OPEN  slack        38 of 42 items passed (setup -79.6 ps, shift hold -10.3 ps)
+   FAIL  clocks       16 of 17 items passed
+         fail pending/*: nothing fails under the pending row vihren_fa:clocks: remove the row
+   FAIL  ir           2 of 3 items passed
+         fail pending/*: nothing fails under the pending row vihren_fa:ir: remove the row
+   OPEN  drc          3 of 4 items passed
+         fail rule/M6.W.3: 40 of 'M6 vertical width may not be an even integer multiple of
+              its minimum width' at (4.46, 136.59), (4.14, 136.59), (4.16, 136.85) and 37 more
+   FAIL  record       11 of 16 items passed (figures of R16 against those recorded from R13)
+   SIGNOFF FAIL vihren_fa (not signed off): 24 passed; failed: ir, clocks, record;
+     open: drc, slack, electrical
+
+The pending list of that commit still held the R13 rows of ir and clocks,
+which now pass. They are removed, and the list now names drc, record,
+slack, electrical and the own clock and shift checks. No run with
+``--record`` was made on R16. The project's parts of the second pass: scan
+flush, latency, floorplan (8 chains), four-state reset (both scenarios,
+11,446 checks each, unknown macro contents) and hand-off passed; the own
+checks failed on clocks_func, clocks_shift and shift_timing with the
+figures of section 4. The hand-off views are given in the following table
+(bytes).
+
+=========================================  ===========
+View                                       Size
+=========================================  ===========
+vihren_fa.gds                              114,715,184
+vihren_fa.lef                              183,663
+vihren_fa.v, vihren_fa_pg.v                9,127,169 and 20,058,587
+vihren_fa_ss.lib, _tt.lib, _ff.lib         about 945,000 each
+vihren_fa_ss.spef, _tt.spef, _ff.spef      143,227,767 each
+vihren_fa_func.sdc, vihren_fa_shift.sdc    458,990 and 491,290
+=========================================  ===========

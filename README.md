@@ -16,7 +16,11 @@ note in [doc/trunk_plan.rst](doc/trunk_plan.rst). Run records are in
 
 ## Status
 
-The design is **not signed off**. The closing run R16 built the layout with
+The design is **not signed off**. The second sign-off pass on R16 ended
+SIGNOFF FAIL: ir and clocks failed only because the pending list of the
+run's commit still held their R13 rows, which now pass, and record because
+the figures recorded from R13 were not recorded again; drc, slack and
+electrical are open. The closing run R16 built the layout with
 `make signoff` from a clean checkout at eight threads (commits `9f267e8` to
 `dad177e`, see runs/r16_closure.rst section 1 for what was pulled during the
 run) and ends with setup at SS, shift-mode hold on one input path, slew
@@ -59,7 +63,8 @@ typical-only timing view, so it is an estimate.
 | Static IR drop | 3% per rail | pass at the 37 VDD and 26 VSS bumps | signoff ir | met |
 | Clock-pin slew | 60 ps | pass (R13 216.9 ps) | signoff clocks | met |
 | Electrical (slew) | 320 ps | 234 pins over at SS, worst 452 ps (R13 reset slew 48 ns gone) | signoff electrical | missed |
-| Routing, LVS, DRC | clean | see runs/r16_signoff.rst | signoff routing, lvs, drc | see record |
+| Routing and LVS | clean | pass (second pass) | signoff routing, lvs | met |
+| DRC | clean | 40 M6.W.3 markers at the west edge (R13 161) | signoff drc | missed |
 | Insertion, skew, clk_core, both modes | 350 ps, 80 ps | 366.5 ps, 91.4 ps at SS (79.3 TT, 82.3 FF); R13 334.7 and 151.1 | own clock check | missed |
 | Insertion, skew, clk_host, both modes | 350 ps, 80 ps | 315.6 ps, 23.3 ps | own clock check | met |
 | Trunk latency and spread | 170 ps, 20 ps | 84.4 ps, 4.7 ps at SS | own clock check | met |
@@ -77,10 +82,10 @@ registers whose inputs are then zero, and the inverted reset values of
 `line_active_q` and `u_apb.host_send_q` act only in a cycle whose effect the
 datapath clear or the next configuration transfer hides. A core reset alone
 during host traffic lets the FIFO fill and may count one overflow, as
-doc/interface.rst states. The four-state reset run on the R16 netlist was
-stopped with the first sign-off pass and has not been repeated; it passed on
-the R13 netlist with unknown macro contents. Release 1.0 was not made,
-because items remain open.
+doc/interface.rst states. The four-state reset run passed on the R16
+netlist with unknown macro contents, and `make handoff` built every view
+from R16. Release 1.0 was not made, because items remain open, and
+doc/integration.rst still gives R13 figures for port timing and power.
 
 ## Tools
 
