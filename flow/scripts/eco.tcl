@@ -47,6 +47,152 @@ proc violations {mode} {
     return $count
 }
 
+# ----------------------------------------------------------------------------
+# Clock balance
+# ----------------------------------------------------------------------------
+# The clock stage balances clk_core on estimated wires, and the extracted
+# trees come out slower in places: in R19 the turn and frame regions' upper
+# levels were 25 to 35 ps over their estimate, and 120 turn flops sat over
+# the 350 ps insertion limit at SS (358.0 ps, skew 81.4 ps; the clock stage
+# had estimated 326.2 ps). The stage measures the late arrival of every
+# clk_core flop at SS on the extracted parasitics, and where the latest lie
+# over the target it swaps clock cells above them from LVT to SLVT. The tree
+# buffers are SLVT already, so this reaches the LVT delay pads that the
+# clock stage put after the region gates. An LVT and an SLVT cell of one
+# function share their layout and pins, so the swap needs no new route. A
+# cell is taken only if the earliest flop below it is at least
+# clock_floor_gap_ps later than the earliest clk_core flop, so that the
+# skew's early end hardly moves; of the cells above a late flop the one nearest the root that
+# qualifies is taken. A swap that takes the worst hold slack at FF or SS
+# below zero is undone. On R19's routed database (dev run R19c) three pads
+# were swapped: insertion 347.3 ps and skew 70.8 ps at SS.
+set clock_insertion_limit_ps 350.0
+set clock_margin_ps          6.0
+set clock_floor_gap_ps       5.0
+set clock_target_ps [expr {$clock_insertion_limit_ps - $clock_margin_ps}]
+
+proc late_arrival_ss {pin} {
+    set found ""
+    set paths [[lindex [$pin vertices] 0] path_iterator rise max]
+    while {[$paths has_next]} {
+        set path [$paths next]
+        if {![regexp {^\S+ (\S+) } [$path tag] -> tag_scene] || $tag_scene ne "ss"} continue
+        set time [expr {1e12 * [$path arrival]}]
+        if {$found eq "" || $time > $found} { set found $time }
+    }
+    $paths finish
+    return $found
+}
+
+# Late arrival at SS of each clk_core flop (macros left out), by clock pin.
+proc core_flop_arrivals {} {
+    set arrivals {}
+    foreach pin [all_registers -clock [get_clocks clk_core] -clock_pins] {
+        set iterm [sta::sta_to_db_pin $pin]
+        if {$iterm eq "NULL" || [[[$iterm getInst] getMaster] isBlock]} continue
+        set time [late_arrival_ss $pin]
+        if {$time ne ""} { dict set arrivals [get_full_name $pin] [list $iterm $time] }
+    }
+    return $arrivals
+}
+
+# The buffers and inverters that drive a clock pin, from the pin's own
+# driver up to the first cell that is not one (a clock gate) or a port.
+proc clock_chain {iterm} {
+    set chain {}
+    while {1} {
+        set net [$iterm getNet]
+        if {$net eq "NULL"} break
+        set driver [$net getFirstOutput]
+        if {$driver eq "NULL"} break
+        set inst [$driver getInst]
+        set master [$inst getMaster]
+        if {![regexp {^(BUF|INV|CKINV|HB)} [$master getName]]} break
+        set input ""
+        foreach term [$inst getITerms] {
+            if {[$term isInputSignal]} { set input $term; break }
+        }
+        if {$input eq ""} break
+        lappend chain $inst
+        set iterm $input
+    }
+    return $chain
+}
+
+proc clock_slvt_master {inst} {
+    set name [[$inst getMaster] getName]
+    if {![regexp {^(.*)_ASAP7_75t_L$} $name -> base]} { return NULL }
+    return [[ord::get_db] findMaster ${base}_ASAP7_75t_SL]
+}
+
+proc core_clock_figures {arrivals} {
+    set times [lmap {pin entry} $arrivals { lindex $entry 1 }]
+    set latest [tcl::mathfunc::max {*}$times]
+    return [list $latest [expr {$latest - [tcl::mathfunc::min {*}$times]}]]
+}
+
+proc balance_core_clock {} {
+    global clock_target_ps clock_floor_gap_ps mode
+    set swapped 0
+    set kept_back 0
+    set hold_before [hold_slack]
+    set arrivals [core_flop_arrivals]
+    lassign [core_clock_figures $arrivals] latest skew
+    puts [format "figure eco %s clk_core before balance: insertion %.1f ps, skew %.1f ps at ss (target %.1f ps)" \
+        $mode $latest $skew $clock_target_ps]
+    set tried {}
+    for {set round 1} {$round <= 6 && $latest > $clock_target_ps} {incr round} {
+        # Earliest flop below each buffer, over every clk_core flop.
+        set chains {}
+        set below {}
+        dict for {pin entry} $arrivals {
+            lassign $entry iterm time
+            set chain [clock_chain $iterm]
+            dict set chains $pin $chain
+            foreach inst $chain {
+                set name [$inst getName]
+                if {![dict exists $below $name] || $time < [dict get $below $name]} { dict set below $name $time }
+            }
+        }
+        set floor [expr {[tcl::mathfunc::min {*}[lmap {pin entry} $arrivals { lindex $entry 1 }]] + $clock_floor_gap_ps}]
+        set picks {}
+        dict for {pin entry} $arrivals {
+            if {[lindex $entry 1] <= $clock_target_ps} continue
+            # The chain runs from the flop up; the pick is the qualifying
+            # buffer nearest the root that is still LVT.
+            foreach inst [lreverse [dict get $chains $pin]] {
+                set name [$inst getName]
+                if {[dict get $below $name] < $floor || [dict exists $tried $name]} continue
+                if {[clock_slvt_master $inst] eq "NULL"} continue
+                dict set picks $name $inst
+                break
+            }
+        }
+        set count 0
+        dict for {name inst} $picks {
+            dict set tried $name 1
+            set old [$inst getMaster]
+            $inst swapMaster [clock_slvt_master $inst]
+            if {[hold_slack] < min(0.0, $hold_before)} {
+                $inst swapMaster $old
+                incr kept_back
+                continue
+            }
+            incr count
+            puts "eco $mode: clock buffer $name ([$old getName]) to SLVT, earliest flop below at [format %.1f [dict get $below $name]] ps"
+        }
+        incr swapped $count
+        set arrivals [core_flop_arrivals]
+        lassign [core_clock_figures $arrivals] latest skew
+        puts [format "eco %s: clock round %d, %d buffers to SLVT, insertion %.1f ps, skew %.1f ps at ss" \
+            $mode $round $count $latest $skew]
+        if {!$count} break
+    }
+    puts [format "figure eco %s clock buffers swapped to SLVT %d, kept back for hold %d, clk_core insertion %.1f ps, skew %.1f ps at ss" \
+        $mode $swapped $kept_back $latest $skew]
+    return $swapped
+}
+
 # A stage that changes nothing passes its input file on as it is.
 proc pass_on {} {
     global build input output
@@ -70,6 +216,13 @@ if {$step eq "measure"} {
     report_slack_figures eco_${mode}_before
     set found [violations $mode]
     puts "figure eco $mode violations before $found"
+    # A clk_core insertion over the target counts too, so that the repair
+    # step balances it.
+    if {$mode eq "func"} {
+        lassign [core_clock_figures [core_flop_arrivals]] latest skew
+        puts [format "figure eco %s clk_core insertion %.1f ps, skew %.1f ps at ss" $mode $latest $skew]
+        if {$latest > $clock_target_ps} { incr found }
+    }
     set out [open $count_file w]
     puts $out $found
     close $out
@@ -158,6 +311,7 @@ proc swap_candidates {mode} {
 }
 
 set eco_slew_limit_ps 320.0
+set clock_swapped [expr {$mode eq "func" ? [balance_core_clock] : 0}]
 set hold_before [hold_slack]
 set swapped 0
 set kept_back 0
@@ -186,7 +340,7 @@ report_slack_figures eco_${mode}_swapped
 
 # The database after the swap, written or passed on, is the stage's result
 # unless a clean route replaces it.
-if {$swapped} {
+if {$swapped || $clock_swapped} {
     write_stage $output $build/5_route.sdc
 } else {
     pass_on
