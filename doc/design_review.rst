@@ -51,11 +51,11 @@ their plusargs.
      - Enable flops, port registers, ready and synchronisers sit on ungated
        branches balanced to the regions' leaf latency. Shift hold is repaired
        with scan_en free.
-     - own clock and shift-timing scripts on the routed layout of run R18.
-       Gate-enable setup slack is +574.6 ps or more, and shift-mode hold
-       with scan_en free is met (+17.6 ps at SS, +8.3 ps at FF; R13
-       -133.8 ps). clk_core skew is met (70.6 ps at SS against 80 ps; R17
-       97.1 ps, R13 151.1 ps).
+     - own clock and shift-timing scripts on the routed layout of run R19.
+       Gate-enable setup slack is +591.7 ps or more, and shift-mode hold
+       with scan_en free is met (+14.4 ps at SS, +9.1 ps at FF; R13
+       -133.8 ps). clk_core skew is met (70.8 ps at SS and 78.5 ps at FF
+       against 80 ps; R17 97.1 ps, R13 151.1 ps).
    * - R4
      - A synchronous clear cannot pass a closed gate, so an underrun restart,
        a host reset with the line down or a power-up with the line down leaves
@@ -66,7 +66,7 @@ their plusargs.
        ungated flop.
      - ``test=line`` (each reset, flush and restart with every gate
        closed); four-state reset simulation, line-down and line-up scenarios,
-       passed in run R13
+       on the final netlist, passed in run R19 (first in R13)
    * - R5
      - Host and frame payload rates are exactly equal, so after a host loss
        or an encoder stall the FIFO level keeps its offset and later drops
@@ -96,7 +96,7 @@ their plusargs.
        specification (section 7), because it cannot be had within 350 ps of
        insertion (R13: 8.7, 0.6 and 9.1 ps).
      - own macro hold check (``make check-macro-hold``) on the final
-       layout: 65.8 ps (64x64) and 61.7 ps (256x256) in run R17, against
+       layout: 63.6 ps (64x64) and 55.5 ps (256x256) in run R19, against
        16.2 and 13.8 ps in R13.
    * - R8
      - The FIFO swing is about 15 entries over a multiframe, not 8 over a
@@ -125,9 +125,10 @@ their plusargs.
      - no change
      - Own scripts measure them in both modes on the final layout and in a
        monitor run. ``make signoff`` fails on them.
-     - own scripts in run R18. The latency monitor measures at most 151
-       cycles over every read. clk_core insertion (346.4 ps) and skew
-       (70.6 ps) are met at SS, with 3.6 ps of insertion margin (R3).
+     - own scripts in run R19. The latency monitor measures at most 151
+       cycles over every read. clk_core insertion (347.3 ps) and skew
+       (70.8 ps) are met at SS, with 2.7 ps of insertion margin, and skew
+       at FF (78.5 ps) with 1.5 ps (R3).
 
 2. Second Review
 ================
@@ -152,8 +153,8 @@ specification and given a test.
      - Shift mode is also timed by a project script on the final netlist and
        parasitics with scan_en left free, at SS and FF, failing on setup,
        hold, insertion delay, skew or an unclocked scan flop.
-     - own shift-timing script on the routed netlist of run R17. Setup
-       (+596.3 ps) and hold (+21.6 ps at SS, +5.6 ps at FF) are met; R16
+     - own shift-timing script on the routed netlist of run R19. Setup
+       (+576.9 ps) and hold (+14.4 ps at SS, +9.1 ps at FF) are met; R16
        missed hold by 5.9 ps and R13 by 133.8 ps.
    * - S2
      - Requests that continue while ``ofec_ready`` is low are underruns by

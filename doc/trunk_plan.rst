@@ -34,8 +34,8 @@ flops near the register file, each with a branch of its own.
 ========
 
 The gate positions are listed in the following table (um, lower left of the
-die at 0, 0). They come from the clock stage of the closing run R17, where
-they are the same as in R16.
+die at 0, 0). They come from the clock stage of the closing run R19, where
+they are the same as in R16 to R18.
 
 ==========  ========  =================  =================
 Gate        Flops     Box centre         Placed
@@ -57,51 +57,53 @@ meet in shift mode (runs/r14_clock_trees.rst).
 
 The trunk latency and the setup slack of each gate enable are given in the
 following table, from the own clock and gate checks on the routed and
-extracted database of run R18. Trunk latency runs from the clk_core port to
+extracted database of run R19. Trunk latency runs from the clk_core port to
 the gate's clock pin.
 
 ==========  =============  ==============  ===============
 Gate        Trunk, SS      Trunk, FF       Enable slack,
                                            SS
 ==========  =============  ==============  ===============
-u_cg_read   78.9 ps        48.7 ps         +606.3 ps
-u_cg_frame  80.0 ps        49.3 ps         +631.6 ps
-u_cg_turn   81.5 ps        50.6 ps         +574.6 ps
-u_cg_lane   83.2 ps        51.8 ps         +596.1 ps
-u_cg_host   -              -               +870.1 ps
+u_cg_read   79.5 ps        49.3 ps         +614.3 ps
+u_cg_frame  84.4 ps        54.3 ps         +624.2 ps
+u_cg_turn   82.3 ps        51.1 ps         +591.7 ps
+u_cg_lane   82.9 ps        51.7 ps         +594.2 ps
+u_cg_host   -              -               +860.7 ps
 ==========  =============  ==============  ===============
 
-The per-region flop latency at SS on the extracted parasitics of R18 is
-given in the following table (``make branches``).
+The per-region flop latency at SS on the extracted parasitics of R19's
+final database, after the ECO stage's clock balance, is given in the
+following table (``make branches``).
 
 =====================  ======  ============  ============
 Region                 Flops   Earliest      Latest
 =====================  ======  ============  ============
-clk_core, u_cg_read    1,746   275.8 ps      303.3 ps
-clk_core, u_cg_frame   1,845   289.1 ps      332.0 ps
-clk_core, u_cg_turn    1,617   290.1 ps      346.4 ps
-clk_core, u_cg_lane    4,660   284.9 ps      322.2 ps
-clk_core, ungated      82      290.8 ps      309.2 ps
-clk_host, u_cg_host    163     318.0 ps      322.0 ps
-clk_host, ungated      1,080   297.5 ps      314.2 ps
+clk_core, u_cg_read    1,746   276.6 ps      306.2 ps
+clk_core, u_cg_frame   1,845   292.5 ps      344.5 ps
+clk_core, u_cg_turn    1,617   282.6 ps      347.3 ps
+clk_core, u_cg_lane    4,660   284.7 ps      323.4 ps
+clk_core, ungated      82      288.1 ps      304.9 ps
+clk_host, u_cg_host    163     317.7 ps      321.9 ps
+clk_host, ungated      1,080   296.9 ps      320.2 ps
 =====================  ======  ============  ============
 
-The clk_core trunk is 78.9 to 83.2 ps at SS, within the limit of 170 ps,
-with a spread of 4.3 ps against 20 ps (3.1 ps at FF). clk_core reaches its
-flops within 346.4 ps at SS (235.9 ps at FF) with a skew of 70.6 ps at SS,
-61.4 ps at TT and 64.2 ps at FF, against 350 and 80 ps. clk_host reaches
-its flops within 322.0 ps with 24.6 ps of skew.
+The clk_core trunk is 79.5 to 84.4 ps at SS, within the limit of 170 ps,
+with a spread of 4.9 ps against 20 ps (5.0 ps at FF). clk_core reaches its
+flops within 347.3 ps at SS (250.1 ps at FF) with a skew of 70.8 ps at SS,
+68.1 ps at TT and 78.5 ps at FF, against 350 and 80 ps. clk_host reaches
+its flops within 321.9 ps with 25.1 ps of skew at SS.
 
 4. Open Items
 =============
 
-* Insertion margin of clk_core. R18 meets the insertion and skew limits
-  after extraction, but the insertion keeps only 3.6 ps: the latest flops
-  (``ram_write_data`` of the turn region) reach 346.4 ps against 320.6 ps
-  on the clock stage's estimate, whose upper levels there are short by
-  about 25 ps. In R17 the clock stage had split leaf nets that held a
-  dummy load of the tree builder, and eight flops behind one of them set
-  the insertion at 372.2 ps; those nets are now leaves
-  (runs/r18_closure.rst section 2). Balancing on global-route or extracted
-  parasitics of the upper levels would widen the margin, and has not been
-  tried.
+* Insertion and skew margins of clk_core. R19 meets the limits after
+  extraction with 2.7 ps of insertion at SS and 1.5 ps of skew at FF. The
+  clock stage estimated 326.2 ps at SS; extracted, the first pass of R19
+  reached 358.0 ps, with the turn and frame regions' upper levels 25 to
+  35 ps over their estimate and the read region 11 ps under it. The ECO
+  stage then swapped the LVT delay pads behind the frame and turn gates
+  (``clk_pad_47``, ``clk_pad_13``, ``clk_pad_46``) to SLVT, about 5 ps
+  each at SS, with no wire changed (runs/r19_closure.rst section 3). The
+  same tree gave 346.4 ps in R18, so the margin moves with the route of the
+  clock nets. Balancing on global-route or extracted parasitics of the
+  upper levels in the clock stage would widen it, and has not been tried.

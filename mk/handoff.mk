@@ -103,7 +103,7 @@ $(HANDOFF_PORTS): $(HANDOFF)/ports_%.rpt: $(HANDOFF)/$(BLOCK)_%.lib flow/scripts
 # ----------------------------------------------------------------------------
 # The pin map of the integration datasheet is written in place from the pin
 # table. HANDOFF_RUN names the run whose database it comes from.
-HANDOFF_RUN ?= R18
+HANDOFF_RUN ?= R19
 
 handoff-pin-map: $(HANDOFF)/$(BLOCK)_pins.csv
 	$(PYTHON) flow/scripts/handoff_pins.py --pins $< --doc doc/integration.rst --run $(HANDOFF_RUN)

@@ -11,9 +11,10 @@ Each run of the flow that decided something is listed in the following
 table, with its record: runs/r14_clock_trees.rst for R14 and R15, and
 runs/r16_closure.rst for R16, runs/r17_closure.rst for R17 and the
 ECO trials E17 on the R16 database, and runs/r18_closure.rst for R18 and
-the ECO trials E18 and E19 on the R17 database. Slack is at SS with 5%
-OCV and the clock uncertainties; before the clock tree it rests on ideal clocks and placement
-wire estimates. Hold, overflow and DRC are blank where the stage was not
+the ECO trials E18 and E19 on the R17 database, and runs/r19_closure.rst for
+R19 and the clock balance trial R19c on its routed database. Slack is at
+SS with 5% OCV and the clock uncertainties; before the clock tree it rests
+on ideal clocks and placement wire estimates. Hold, overflow and DRC are blank where the stage was not
 reached.
 
 =====  ===========================  ==========  ===========  ===========  ======  ===========  =====  ===========
@@ -52,4 +53,8 @@ R18    clock stage on from R17's    routed      +19.4        0            +8.3  
        placement, dummy loads no
        longer split, ECO repair
        route (not kept)
+R19    empty build folder, scan     routed      +23.3        0            +9.1    0            0      11,105
+       inputs buffered, global-
+       route repair with scan_en
+       free, ECO clock pad swap
 =====  ===========================  ==========  ===========  ===========  ======  ===========  =====  ===========
