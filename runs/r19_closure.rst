@@ -26,9 +26,12 @@ second pass inside ``make signoff``; both ended SIGNOFF FAIL on one item
 only, the pending row of R18's electrical misses, under which nothing
 failed any more. After the pending list was removed (commit ``c725e93``) it
 ran once with ``--record`` (``build/signoff/vihren_fa_rec``), which wrote
-runs/signoff.csv, and then once with ``--release``
-(``build/signoff/vihren_fa_rel``); section 7 gives their verdicts. The
-command does not take both options in one run.
+runs/signoff.csv. ``make signoff`` then ran once more at commit
+``02bc5e2``, which carries that record and the R19 documents, and found
+the layout's stages up to date; after it, the command ran with
+``--release`` (``build/signoff/vihren_fa_rel``). Section 7 gives the
+verdicts. The command does not take ``--release`` and ``--record`` in one
+run.
 
 Stage times: synthesis and floorplan about 2 minutes, placement 622 s,
 clock stage 665 s, global route with repair 2,275 s, shift-mode hold
@@ -182,3 +185,24 @@ removed (commit ``c725e93``), the run with ``--record`` ended:
 
    N/A   record       14 figures were written to runs/signoff.csv, not compared
    SIGNOFF PASS vihren_fa: 29 passed; not applicable: frozen, antenna, rebuilt, levels, record
+
+The release run of ``make signoff`` at commit ``02bc5e2``, eight threads,
+ended:
+
+.. code-block:: text
+
+   signoff build       PASS      1 s
+   signoff command     PASS   1432 s  SIGNOFF PASS vihren_fa: 30 passed; not applicable: frozen, antenna, rebuilt, levels
+   signoff reset-x     PASS   1764 s  check_reset_x: PASS
+   signoff scan        PASS    187 s  check_scan: PASS
+   signoff latency     PASS    182 s  check_latency: PASS, at most 151 cycles against 176
+   signoff own-checks  PASS    419 s
+   signoff floorplan   PASS     37 s
+   signoff handoff     PASS      1 s
+   make signoff: every part passed
+
+The build part and the hand-off part found every stage and view up to date
+by content and reran none. ``signoff run --release`` on the same files
+then ended ``SIGNOFF PASS vihren_fa: 30 passed; not applicable: frozen,
+antenna, rebuilt, levels``, with the release bars applied and its record
+check comparing 16 of 16 figures with runs/signoff.csv.

@@ -16,17 +16,17 @@ note in [doc/trunk_plan.rst](doc/trunk_plan.rst). Run records are in
 
 ## Status
 
-The closing run R19 passes every check of the sign-off command and every
-one of the project's own scripts. Its build folder started empty: commit
-`4018c4f` built the layout up to the detailed route, and commit `ba39282`,
-which changed only the ECO stage script, rebuilt the ECO stage, the final
+The design is **signed off** as release 1.0 (see Release below). The
+closing run R19 passes every check of the sign-off command and every one of
+the project's own scripts. Its build folder started empty: commit `4018c4f`
+built the layout up to the detailed route, and commit `ba39282`, which
+changed only the ECO stage script, rebuilt the ECO stage, the final
 database and every sign-off part (runs/r19_closure.rst section 1). With the
 pending list removed (commit `c725e93`), the sign-off command's run with
-`--record` ends **SIGNOFF PASS**: 29 checks passed, and frozen, antenna,
-rebuilt, levels and record (which wrote runs/signoff.csv) had nothing to
-judge. The release run is in the Release
-section below. The figures below come from R19. The RTL is frozen at
-commit `62dcdf6`.
+`--record` ended **SIGNOFF PASS** and wrote runs/signoff.csv. `make
+signoff` at commit `02bc5e2` then passed every part, and `signoff run
+--release` ended SIGNOFF PASS. The figures below come from R19. The RTL is
+frozen at commit `62dcdf6`.
 
 ![Routed vihren_fa, run R19](runs/r19_route.png)
 
@@ -91,6 +91,45 @@ doc/interface.rst states. The four-state reset run passed on the R19
 netlist with unknown macro contents, and `make handoff` built every view
 from R19, with the port timing of every model within 0.00 ps of the block.
 doc/integration.rst and doc/trunk_plan.rst carry R19's figures.
+
+## Release
+
+Release 1.0 is the layout of run R19 at commit `02bc5e2`. `make signoff` at
+that commit, eight threads, ended with every part passed: the sign-off
+command **SIGNOFF PASS** (30 checks passed; frozen, antenna, rebuilt and
+levels have nothing to judge), the four-state reset run, the scan flush,
+the latency run, every own check, the floorplan check and the hand-off
+views. `signoff run --release` on the same files ended **SIGNOFF PASS** (30
+checks passed) under the release bars.
+Its build folder had started empty at commit `4018c4f`; the ECO stage and
+everything after it were rebuilt at `ba39282`, and the layout stages were
+reused by make's content stamps, since no input of theirs changed after
+(runs/r19_closure.rst section 1). No make ran the whole chain from an
+empty folder at one commit.
+
+Open with the release, each with its figure:
+
+- Thin margins: clk_core insertion 347.3 ps at SS (2.7 ps to its limit),
+  clk_core skew 78.5 ps at FF (1.5 ps), worst slew 315.3 ps at SS (4.7 ps).
+  The clock margins rest on the extracted wires of this route; the same
+  tree measured 358.0 ps before the ECO stage's pad swap. Balancing the
+  clock stage on global-route parasitics has not been tried.
+- The ECO stage's repair route ended with 11 router markers on R18's
+  database and was not kept; R19 needed no repair route. Routing the
+  marker nets globally again has not been tried.
+- Every figure that involves a macro rests on its typical-only timing view
+  and is an estimate: timing through the macros, the macro hold margins
+  (63.6 ps and 55.5 ps at FF), the models' port timing, power (163.5 mW,
+  99.4 mW of it in the macros) and IR drop.
+- The sign-off command's DRC ran on 130 of the die's 648 windows, and its
+  RTL comparison rests 8 of 37,591 compare points (`u_framer.bip_q`) on
+  20,000 random cycles rather than a proof.
+- Three control mutants survive (below).
+- The latency of 151 cycles is measured as the specification defines it
+  (section 3.11): a read made at start-up before the first request counts
+  from that request, since the wait before it depends on the host rate and
+  START_LEVEL. Counted from the read itself, those 114 reads would wait up
+  to 177 cycles, one over the 176 of the target.
 
 ## Tools
 
