@@ -172,3 +172,77 @@ specification and given a test.
      - A flush clears only the FIFO pointers and level state. The gearbox
        keeps its phase and residue. Specification sections 2.4 and 5.2.
      - ``test=resets``, no error entry in the multiframe after a host reset
+
+3. Power Release Review
+=======================
+
+The power plan of release 1.1 (specification section 9) and its RTL and
+clock changes were reviewed before their first run, by working concrete
+cases through them. The findings are listed in the following table.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 35 8 30 22
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - P-R1
+     - With one clock gate per queue entry, each gate drove a tree over the
+       whole lane region, two to three levels deep, and the clock-stage
+       insertion estimate went back to 325.9 ps at SS, the release 1.0
+       value, which had extracted to 346 to 358 ps. Nothing held the new
+       340 ps target: the clock check still judged 350 ps, and the ECO
+       stage still swapped pads above 344 ps.
+     - serious
+     - One gate per 32-bit column of each entry, each driving its own
+       flops as a leaf of the lane tree (section 4.3). The clock check
+       holds clk_core to 340 ps and 70 ps, and the ECO stage no longer
+       swaps clock pads. The tree is balanced on global-route parasitics.
+     - own clock check on the extracted final layout, both modes; the ECO
+       log reports the clock without changing it
+   * - P-R2
+     - The 70 ps skew target had no measure behind it: the leaf balance
+       window was still 30 ps, with which release 1.0 extracted to 78.5 ps
+       at FF.
+     - medium
+     - Leaf balance window of 20 ps, on global-route parasitics.
+     - own clock check, SS, TT and FF, both modes
+   * - P-R3
+     - The 300 ps slew target had no measure behind it: release 1.0 ended
+       at 315.3 ps, and downsizing (P4) raises slews.
+     - medium
+     - The ECO stage counts and swaps drivers of pins over 300 ps, and
+       setup paths under +18 ps. P4 is judged separately before use.
+     - sign-off electrical figures on the final layout
+   * - P-R4
+     - The power breakdown script stopped on a gate below a regional gate
+       (``KeyError`` on the entry gate's name).
+     - medium
+     - A gate below a regional gate keeps its region and is listed as a
+       nested gate.
+     - breakdown of the clock-stage and final databases of release 1.1
+   * - P-R5
+     - Chains stitched by leaf net grew the scan wire from 29.7 mm to
+       31.5 mm (47.6 mm with one gate per entry), and the chain lengths of
+       the integration notes went stale.
+     - low
+     - Accepted; the chain table is regenerated from the scan flush of the
+       release run.
+     - own scan flush on the final netlist
+   * - P-R6
+     - The first RTL version drove ``entry_q`` from eight clocked blocks,
+       which Verilator's lint reports as MULTIDRIVEN.
+     - low
+     - Each column has its own register, and ``entry_q`` is assembled from
+       them by continuous assignment. Lint is clean.
+     - ``verilator --lint-only`` of the RTL
+   * - P-R7
+     - Section 4.3 still described only the five regional gates and their
+       registered enables, and the RTL freeze note did not mention the
+       change.
+     - low
+     - Sections 4.3, 6.1 and 9.3 amended.
+     - reading of the specification

@@ -351,6 +351,13 @@ open for a clear to act. Each enable is computed one cycle ahead into an enable
 flop that resets to open and is placed beside its gate, so the path to the
 gate's enable pin is one wire.
 
+The lane queue (``u_lane.entry_q``) has gates of its own below u_cg_lane,
+one for every 32-bit column of each of its eight entries, 136 in all. Each
+column gate is enabled by the push that writes its entry, a combinational
+enable from the write index, and drives its column's flops directly as a
+leaf of the lane tree. The queue holds no clear, so a closed column gate
+never blocks one. Its flops count as gated by the lane region.
+
 The enable flops, the port input registers (``host_valid``, ``host_blk0``,
 ``host_blk1``, ``ofec_req``), the ``ofec_ready`` flop, the synchronisers and
 the reset synchronisers are ungated. They hang on ungated branches balanced to
@@ -423,7 +430,9 @@ and 13,045 um2 of macros over 47,057 um2. The inner corner of the notch is at
 (177.12, 88.56). The die is 354.24 by 177.12 um less the notch, and the core
 lies 1.08 um inside every edge of the die.
 
-The RTL was frozen at commit 62dcdf6, and this outline with it.
+The RTL was frozen at commit 62dcdf6, and this outline with it. The power
+release 1.1 changed the RTL once more, for the lane queue's column gates
+(section 9.3).
 
 6.2 Regions
 -----------
@@ -689,3 +698,108 @@ the grid to signal wires was not checked. The flow has not been run through
 routing with this grid, so its effect on congestion is known only from the
 track figures of section 8.6. The drop rests on the macros' typical-only
 views and the power of the limits, so it is an estimate.
+
+9. Power
+========
+
+9.1 Workload Power
+------------------
+
+Power is judged at TT on the workload run of the testbench, on the final
+netlist with its extracted parasitics. Release 1.0 drew 163.5 mW, of which
+the macros took 99.4 mW (51.4 mW from their views and the 8 mW and 2 mW per
+macro of section 7) and the standard cells 64.1 mW. The standard-cell part
+is split as the following table shows.
+
+==================================  =======  ========  ==========================
+Group                               Cells    Power     Note
+==================================  =======  ========  ==========================
+clock buffers (BUFx16f, SLVT)       1,452    19.8 mW   about 8 flops per buffer
+clock pads and gates                625      2.0 mW
+scan flops                          11,594   18.0 mW   15.9 mW internal
+hold buffers                        10,560   2.1 mW
+other buffers and inverters         11,379   12.0 mW
+logic                               43,546   10.2 mW
+==================================  =======  ========  ==========================
+
+The macro views charge 1.345 pJ on each clock edge whatever the enables are,
+so a 256x256 macro draws 2.7 mW and a 64x64 macro 4.9 mW (read and write
+clocks) even when idle. Their leakage is 0.13 mW each.
+
+The clock tree dominates. Its leaf clusters were made small (10 flops within
+20 um) because the hold repair ran out of buffers with the default ones, and
+the tree builder took BUFx16f for every level. Two thirds of the hold buffers
+sat on scan paths, where QN drives the next SI directly and the chain crossed
+from leaf to leaf at almost every flop.
+
+9.2 Register Activity
+---------------------
+
+On the workload, 77.3% of all flop-cycles hold their value. The regional
+gates are open in 91% (frame) to 100% of the cycles, so they save little on
+the workload. The lane queue (``u_lane.entry_q``, 4,112 flops) holds its
+value in 94.7% of its cycles, because each of its eight entries is written
+once in eight pushes. It carries 46% of all held flop-cycles. The corner-turn
+write data (1,024 flops) holds in 79.0% and the gearbox residue and word
+(1,024 flops) in 62% to 80%. The figures are those of the workload activity
+record, sections 3 and 4.
+
+9.3 Measures
+------------
+
+Each measure is listed with the group that it acts on and its expected
+saving at TT in the following table. The savings are estimates and are
+judged after the clock stage, where the tree, the hold buffers and the
+register clocks are final.
+
+====  ==========================================  ===================  ===========
+No.   Measure                                     Acts on              Saving
+====  ==========================================  ===================  ===========
+P1    Leaf clusters of up to 20 flops within      clock buffers        10 to 12 mW
+      40 um, BUFx6f leaf buffers and BUFx12f      (19.8 mW)
+      upper levels
+P2    Scan chains stitched again after the tree,  hold buffers on      0.5 to 1 mW
+      each clock's flops grouped by leaf net, so  scan paths
+      that chain neighbours share a leaf
+P3    One clock gate per 32-bit column of each   scan flops (18.0     6 to 8 mW
+      lane queue entry, below the lane gate,      mW) and lane leaf
+      enabled by the push that writes the entry   buffers
+P4    Downsizing of cells with setup slack after  other buffers and    0.5 to 1 mW
+      the route-stage repair                      logic (22.2 mW)
+====  ==========================================  ===================  ===========
+
+P1 alone is expected to take the clock buffers from 19.8 to about 8 mW:
+each leaf buffer switches about a third of a BUFx16f's internal energy
+(0.62 against 1.72 fJ an edge at TT) and presents half its input
+capacitance, and twice the flops share one. Larger clusters also cut the
+levels of the lane tree from seven to five, which shortens the insertion.
+
+P3 stops the clock of seven in eight queue entries in every push. The 4,112
+queue flops draw about 6.4 mW of the 18.0 mW, almost all of it from the
+clock pin, and their leaf buffers about 2.5 mW. With pushes in 27 of 32
+cycles, each column is clocked in about one cycle in nine, which leaves
+about 1 mW of the 8.9 mW. Each column gate is a vfa_clock_gate whose test
+enable is scan_en, so every queue flop still shifts in shift mode. It sits
+below u_cg_lane, so the queue still counts as gated by the lane region, and
+it takes the place of a leaf buffer, so the lane tree gains no level. One
+gate per entry was tried first: each then drove a tree over the whole lane
+region, which added two to three levels and took the clock-stage insertion
+estimate back to 326 ps. The entry is written in exactly the cycle that
+opens its gates, so the function does not change.
+
+Two measures were judged and not taken for this release. Clock gates on the
+macros would save about half of the 10.8 mW that the turn macros' views
+charge, but that is macro power, outside the standard-cell target. The
+corner-turn write data (1,024 flops, about 1.6 mW) is the next register
+candidate.
+
+9.4 Targets
+-----------
+
+The standard cells must draw at most 48.0 mW on the workload at TT, 25% less
+than release 1.0, so the total with the macros as now is at most 147.4 mW.
+clk_core must keep its insertion within 340 ps at SS and its skew within 70 ps
+at SS, TT and FF in both modes, on the extracted final layout and without a
+threshold swap of its pads in the ECO stage. Worst setup slack must be at
+least +15 ps and worst hold slack at least +5 ps over modes and corners, and
+the worst slew at most 300 ps. Every target of sections 7 and 8 stands.
