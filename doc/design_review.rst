@@ -197,10 +197,11 @@ cases through them. The findings are listed in the following table.
        340 ps target: the clock check still judged 350 ps, and the ECO
        stage still swapped pads above 344 ps.
      - serious
-     - One gate per 32-bit column of each entry, each driving its own
-       flops as a leaf of the lane tree (section 4.3). The clock check
-       holds clk_core to 340 ps and 70 ps, and the ECO stage no longer
-       swaps clock pads. The tree is balanced on global-route parasitics.
+     - One gate per 32-bit column of each entry, each with a small tree
+       of its own (section 4.3). The branch balance no longer pads a
+       region past the latest flop, and the macro lead pad is gone. The
+       clock check holds clk_core to 340 ps and 70 ps, and the ECO stage
+       no longer swaps clock pads.
      - own clock check on the extracted final layout, both modes; the ECO
        log reports the clock without changing it
    * - P-R2
@@ -208,7 +209,7 @@ cases through them. The findings are listed in the following table.
        window was still 30 ps, with which release 1.0 extracted to 78.5 ps
        at FF.
      - medium
-     - Leaf balance window of 20 ps, on global-route parasitics.
+     - Leaf balance window of 20 ps.
      - own clock check, SS, TT and FF, both modes
    * - P-R3
      - The 300 ps slew target had no measure behind it: release 1.0 ended
@@ -246,3 +247,41 @@ cases through them. The findings are listed in the following table.
      - low
      - Sections 4.3, 6.1 and 9.3 amended.
      - reading of the specification
+   * - P-R8
+     - The scan restitch stopped on the revised design (chain 2 ended at
+       ``u_turn.read_bank2_q[5]``): that flop's QN fed its functional loads
+       behind one buffer and the next SI behind another, and the chain walk
+       followed only the first buffer.
+     - serious
+     - The walk searches every repeater branch and stops unless exactly
+       one SI or scan output is reached. Tried on the failing placement:
+       all 11,594 flops walk again after the restitch.
+     - clock stage of the release 1.1 runs
+   * - P-R9
+     - With each column gate driving its 32 flops directly, a column leaf
+       spread by up to 37 ps, and padding it by its earliest flop took the
+       clk_core insertion estimate to 361.0 ps at SS.
+     - serious
+     - Each column gate drives a tree of its own, whose leaves the leaf
+       balance pads as any other.
+     - clock-stage figures and the own clock check on the final layout
+   * - P-R10
+     - Driven by the gate alone, 1,111 of the 4,112 queue flops saw over
+       60 ps of clock-pin slew at TT (up to 143.6 ps).
+     - serious
+     - As P-R9.
+     - sign-off clocks check on the final layout
+   * - P-R11
+     - The kit's ICG clock pin is no register clock, so the tree builder
+       split the lane tree into one for the 136 gates and one for the 548
+       other flops, with up to four gates a leaf buffer within 168 um.
+     - medium
+     - The gates are clustered like flops (20 within 40 um), and the
+       documents describe the split.
+     - clock-stage log of the release 1.1 runs
+   * - P-R12
+     - Section 9.3 and the RTL and flow comments said that the column
+       gates add no clock level.
+     - low
+     - Corrected.
+     - reading of the specification and sources

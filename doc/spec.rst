@@ -354,9 +354,10 @@ gate's enable pin is one wire.
 The lane queue (``u_lane.entry_q``) has gates of its own below u_cg_lane,
 one for every 32-bit column of each of its eight entries, 136 in all. Each
 column gate is enabled by the push that writes its entry, a combinational
-enable from the write index, and drives its column's flops directly as a
-leaf of the lane tree. The queue holds no clear, so a closed column gate
-never blocks one. Its flops count as gated by the lane region.
+enable from the write index, and drives a small tree of its own. The tree
+builder takes the column gates' clock pins apart from the lane flops as a
+tree of their own below u_cg_lane. The queue holds no clear, so a closed
+column gate never blocks one. Its flops count as gated by the lane region.
 
 The enable flops, the port input registers (``host_valid``, ``host_blk0``,
 ``host_blk1``, ``ofec_req``), the ``ofec_ready`` flop, the synchronisers and
@@ -779,13 +780,15 @@ queue flops draw about 6.4 mW of the 18.0 mW, almost all of it from the
 clock pin, and their leaf buffers about 2.5 mW. With pushes in 27 of 32
 cycles, each column is clocked in about one cycle in nine, which leaves
 about 1 mW of the 8.9 mW. Each column gate is a vfa_clock_gate whose test
-enable is scan_en, so every queue flop still shifts in shift mode. It sits
-below u_cg_lane, so the queue still counts as gated by the lane region, and
-it takes the place of a leaf buffer, so the lane tree gains no level. One
-gate per entry was tried first: each then drove a tree over the whole lane
-region, which added two to three levels and took the clock-stage insertion
-estimate back to 326 ps. The entry is written in exactly the cycle that
-opens its gates, so the function does not change.
+enable is scan_en, so every queue flop still shifts in shift mode, and it
+sits below u_cg_lane, so the queue still counts as gated by the lane region.
+The gates also take away the queue's load multiplexers, 9,213 cells at
+synthesis. One gate per entry was tried first: each then drove a tree over
+the whole lane region, which added two to three levels and took the
+clock-stage insertion estimate back to 326 ps. A column's 32 flops span up
+to 61 um, so each column gate drives a tree of its own; driven by the gate
+alone they saw up to 144 ps of clock-pin slew at TT. The entry is written in
+exactly the cycle that opens its gates, so the function does not change.
 
 Two measures were judged and not taken for this release. Clock gates on the
 macros would save about half of the 10.8 mW that the turn macros' views

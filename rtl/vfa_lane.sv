@@ -60,9 +60,9 @@ module vfa_lane
     end
   end
 
-  // Each entry is clocked only in the cycle that writes it. It has one gate
-  // for every 32 bits, so that each gate drives one leaf of the lane tree
-  // and adds no level to it.
+  // Each entry is clocked only in the cycle that writes it, through one gate
+  // for every 32-bit column. A gate for the whole entry would drive a tree
+  // over the whole lane region and add levels to the lane's clock.
   localparam int GATE_BITS    = 32;
   localparam int GATE_COLUMNS = (STEP_BITS + GATE_BITS - 1) / GATE_BITS;
 

@@ -12,27 +12,46 @@ proc scan_sink {iterm} {
     return [expr {[[$iterm getMTerm] getName] eq "SI" && [is_scan_flop [$iterm getInst]]}]
 }
 
-# The scan flop whose SI this net reaches through repeaters, and the pin of
-# the last repeater on the way to an output port.
-proc chain_next {net} {
-    for {set depth 0} {$depth < 16} {incr depth} {
-        set following ""
-        foreach iterm [$net getITerms] {
-            if {![$iterm isInputSignal]} continue
-            if {[scan_sink $iterm]} { return [list flop $iterm] }
-            if {[is_repeater [$iterm getInst]] && $following eq ""} { set following $iterm }
-        }
-        foreach bterm [$net getBTerms] {
-            if {[$bterm getIoType] eq "OUTPUT"} { return [list port $bterm] }
-        }
-        if {$following eq ""} { return "" }
-        foreach iterm [[$following getInst] getITerms] {
-            if {[$iterm isOutputSignal]} { set next [$iterm getNet] }
-        }
-        if {[llength [$next getBTerms]]} { return [list port $following] }
-        set net $next
+proc scan_output {net} {
+    foreach bterm [$net getBTerms] {
+        if {[string match scan_out* [$bterm getName]]} { return 1 }
     }
-    return ""
+    return 0
+}
+
+# The scan flop whose SI this net reaches through repeaters, or the input pin
+# of the repeater that drives an output port. Every repeater branch is
+# searched, since a QN net can feed the chain behind one buffer and its
+# functional loads behind another, and exactly one end must be found.
+proc chain_next {net} {
+    set ends {}
+    set nets [list $net]
+    for {set depth 0} {$depth < 16 && [llength $nets]} {incr depth} {
+        set following {}
+        foreach net $nets {
+            foreach iterm [$net getITerms] {
+                if {![$iterm isInputSignal]} continue
+                if {[scan_sink $iterm]} {
+                    lappend ends [list flop $iterm]
+                } elseif {[is_repeater [$iterm getInst]]} {
+                    foreach output [[$iterm getInst] getITerms] {
+                        if {![$output isOutputSignal] || [$output getNet] eq "NULL"} continue
+                        if {[scan_output [$output getNet]]} {
+                            lappend ends [list port $iterm]
+                        } elseif {![llength [[$output getNet] getBTerms]]} {
+                            lappend following [$output getNet]
+                        }
+                    }
+                }
+            }
+            if {$depth == 0 && [scan_output $net]} {
+                foreach bterm [$net getBTerms] { lappend ends [list port $bterm] }
+            }
+        }
+        set nets $following
+    }
+    if {[llength $ends] > 1} { error "[llength $ends] chain ends found behind one QN net" }
+    return [lindex $ends 0]
 }
 
 # Members of chain index in order, the net that feeds the first SI, and the

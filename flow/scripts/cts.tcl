@@ -25,7 +25,7 @@ foreach inst [concat $trunk_cells [dict values $gate_insts] [dict values $enable
 set_wire_rc -clock -layer M5
 estimate_parasitics -placement
 # Leaves of up to 20 flops within 40 um, driven by BUFx6f, with BUFx12f on
-# the upper levels. Release 1.0 used 10 flops within 20 um, for which the
+# the upper levels. The lane queue's column gates are clustered alike. Release 1.0 used 10 flops within 20 um, for which the
 # tree builder took BUFx16f at every level: 1,452 leaf buffers drew 19.8 mW
 # of the 64.1 mW of the standard cells. The small clusters had been chosen
 # because the hold repair stopped at its buffer limit (RSZ-0060) with the
@@ -37,7 +37,8 @@ estimate_parasitics -placement
 # are legalised to its edge.
 set tree_options [list -buf_list $clock_buffers -root_buf $clock_root_buffer -sink_clustering_enable \
     -sink_clustering_size 20 -sink_clustering_max_diameter 40 -sink_clustering_buffer $leaf_buffer \
-    -tree_buf $tree_buffer -apply_ndr none -no_obstruction_aware]
+    -tree_buf $tree_buffer -macro_clustering_size 20 -macro_clustering_max_diameter 40 \
+    -apply_ndr none -no_obstruction_aware]
 clock_tree_synthesis -clk_nets $clock_tree_nets {*}$tree_options
 hang_macro_clocks
 detailed_placement

@@ -433,13 +433,15 @@ lappend clock_tree_nets [$free_net getName] [$host_free getName] [[[$block findB
 if {$host_far ne ""} { lappend clock_tree_nets [$host_far getName] }
 
 # Gates below a regional gate (the lane queue columns) are sinks of their
-# region's tree and drive their flops directly, as its leaves. They take the
-# regional gate's cell to drive about 32 flops.
+# region's tree, which the tree builder takes apart as a macro tree, since
+# the gate's clock pin is no register clock. Each gate's own net gets a tree
+# of its own: driven by the gate alone, 32 flops spread over up to 61 um
+# gave clock-pin slews of up to 144 ps at TT.
 set nested_gates {}
 set region_gates [dict values $gate_insts]
 foreach inst [$block getInsts] {
     if {![string match ICG* [[$inst getMaster] getName]] || $inst in $region_gates} continue
-    $inst swapMaster [[ord::get_db] findMaster $gate_cell]
+    lappend clock_tree_nets [[[$inst findITerm GCLK] getNet] getName]
     lappend nested_gates $inst
 }
 puts "nested gates: [llength $nested_gates] below the regional gates"
