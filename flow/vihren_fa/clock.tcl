@@ -437,11 +437,15 @@ if {$host_far ne ""} { lappend clock_tree_nets [$host_far getName] }
 # the gate's clock pin is no register clock. Each gate's own net gets a tree
 # of its own: driven by the gate alone, 32 flops spread over up to 61 um
 # gave clock-pin slews of up to 144 ps at TT.
+# The tree builder finds no net whose name holds brackets (CTS-0056), so
+# each gated net is renamed first.
 set nested_gates {}
 set region_gates [dict values $gate_insts]
 foreach inst [$block getInsts] {
     if {![string match ICG* [[$inst getMaster] getName]] || $inst in $region_gates} continue
-    lappend clock_tree_nets [[[$inst findITerm GCLK] getNet] getName]
+    set gclk [[$inst findITerm GCLK] getNet]
+    $gclk rename clk_column_[llength $nested_gates]
+    lappend clock_tree_nets [$gclk getName]
     lappend nested_gates $inst
 }
 puts "nested gates: [llength $nested_gates] below the regional gates"
