@@ -23,39 +23,44 @@ FLOP_TYPES = ("$dff", "$adff", "$aldff", "$dffe", "$adffe", "$aldffe", "$sdff", 
 REGION_ORDER = ("clk_read", "clk_frame", "clk_turn", "clk_lane", "clk_write", "clk_core", "clk_host", "clk_apb")
 
 # Load conditions read from the RTL, for the registers that can reach the
-# top of the held list. A register without an entry stops the report.
+# top of the held list. A register without an entry stops the report, and
+# generate indices match [*].
 LOADS = {
-    "u_lane.entry_q":             "``push`` to the entry at ``write_index_q``, 514 bits each",
-    "u_turn.write_data_q":        "``valid5`` to the macro pair of ``bank5``, 256 bits each",
-    "host_entry_q":               "every clk_host edge (no enable)",
-    "host_entry_d":               "every clk_host edge (no enable)",
-    "u_fifo_rd.entry_q":          "``error_q`` or ``take_q``",
-    "u_gearbox.residue_q":        "``clear`` or ``valid2_q && payload2_q``",
-    "u_gearbox.word_q":           "``valid2_q && payload2_q``",
-    "u_framer.word4_q":           "``valid3``",
-    "u_scrambler.word5_q":        "``valid4``",
-    "u_scrambler.key_q":          "``valid3``",
-    "u_turn.lane0_q":             "``read_valid2_q``",
-    "u_turn.lane1_q":             "``read_valid2_q``",
-    "u_lane.lane0_q":             "``reset`` or ``pop`` (``claim_q && line_core_now``)",
-    "u_lane.lane1_q":             "``reset`` or ``pop`` (``claim_q && line_core_now``)",
-    "u_framer.overhead_q":        "``reset`` or ``overhead_load`` (``config_load_q``, each handshake round)",
-    "u_framer.row_overhead_q":    "``reset`` or ``valid3 && align3[0]``",
-    "u_fifo_wr.header_q":         "``write``, two bits at ``write_pointer_q``",
-    "u_apb.core_data_q":          "``reset``, or each round of the core handshake",
-    "u_apb.overhead_q":           "``apb_reset`` or APB write to OH0 to OH3",
-    "u_apb.counter_q":            "``apb_reset``, a counted event, or a clearing read",
-    "u_apb.read_data_q":          "APB read access phase",
-    "u_gearbox.shift_select_q":   "``valid1_q``",
-    "u_gearbox.need_select_q":    "``valid1_q``",
-    "u_gearbox.meta1_q":          "``issue``",
-    "u_gearbox.current_q":        "``clear`` or ``issue``",
-    "u_gearbox.following_q":      "``clear`` or ``issue``",
-    "u_turn.address_q":           "``valid5`` to the bank, or ``step`` from the bank",
-    "u_lane.read_index_q":        "``clear`` or ``pop``",
-    "u_scrambler.rotate5_q":      "``valid4``",
-    "u_scrambler.state_q":        "``clear`` or ``valid3``",
+    "u_turn.write_data_q":                   "``valid5`` to the macro pair of ``bank5``, 256 bits each",
+    "host_entry_q":                          "every clk_host edge (no enable)",
+    "host_entry_d":                          "every clk_host edge (no enable)",
+    "u_fifo_rd.entry_q":                     "``error_q`` or ``take_q``",
+    "u_gearbox.residue_q":                   "``clear`` or ``valid2_q && payload2_q``",
+    "u_gearbox.word_q":                      "``valid2_q && payload2_q``",
+    "u_framer.word4_q":                      "``valid3``",
+    "u_scrambler.word5_q":                   "``valid4``",
+    "u_scrambler.key_q":                     "``valid3``",
+    "u_turn.lane0_q":                        "``read_valid2_q``",
+    "u_turn.lane1_q":                        "``read_valid2_q``",
+    "u_lane.lane0_q":                        "``reset`` or ``pop`` (``claim_q && line_core_now``)",
+    "u_lane.lane1_q":                        "``reset`` or ``pop`` (``claim_q && line_core_now``)",
+    "u_framer.overhead_q":                   "``reset`` or ``overhead_load`` (``config_load_q``, each handshake round)",
+    "u_framer.row_overhead_q":               "``reset`` or ``valid3 && align3[0]``",
+    "u_fifo_wr.header_q":                    "``write``, two bits at ``write_pointer_q``",
+    "u_apb.core_data_q":                     "``reset``, or each round of the core handshake",
+    "u_apb.overhead_q":                      "``apb_reset`` or APB write to OH0 to OH3",
+    "u_apb.counter_q":                       "``apb_reset``, a counted event, or a clearing read",
+    "u_apb.read_data_q":                     "APB read access phase",
+    "u_gearbox.shift_select_q":              "``valid1_q``",
+    "u_gearbox.need_select_q":               "``valid1_q``",
+    "u_gearbox.meta1_q":                     "``issue``",
+    "u_gearbox.current_q":                   "``clear`` or ``issue``",
+    "u_gearbox.following_q":                 "``clear`` or ``issue``",
+    "u_turn.address_q":                      "``valid5`` to the bank, or ``step`` from the bank",
+    "u_lane.read_index_q":                   "``clear`` or ``pop``",
+    "u_scrambler.rotate5_q":                 "``valid4``",
+    "u_scrambler.state_q":                   "``clear`` or ``valid3``",
+    "u_lane.g_entry[*].g_column[*].bits_q":  "every edge of its column gate, open on the entry's ``load``",
 }
+
+
+def load_condition(name):
+    return LOADS.get(name) or LOADS.get(re.sub(r"\[\d+\]", "[*]", name))
 
 
 def fail(text):
@@ -129,7 +134,7 @@ def registers(args):
     if others:
         fail(f"storage cells of types {', '.join(others)} are not counted")
 
-    # Gates: instance, gated net, enable register
+    # Regional gates: instance, gated net, enable register
     gates = {}
     q_name = {}
     for cell in flops.values():
@@ -137,14 +142,14 @@ def registers(args):
             if bit not in names:
                 fail(f"flop bit {bit} has no visible name")
             q_name[bit] = names[bit][0]
-    for name, cell in cells.items():
-        if not cell["type"].startswith("ICG"):
+    icgs = {name: cell for name, cell in cells.items() if cell["type"].startswith("ICG")}
+    wrappers = tuple(name.rsplit(".", 1)[0] + "." for name in icgs)
+    for name, cell in icgs.items():
+        kind, clock, _ = source(cell["connections"]["CLK"][0])
+        if kind != "port":
             continue
         instance = name.rsplit(".", 1)[0]
         gclk = cell["connections"]["GCLK"][0]
-        kind, clock, _ = source(cell["connections"]["CLK"][0])
-        if kind != "port":
-            fail(f"gate {instance} is clocked from {kind} {clock}, not a port")
         kind, _, enable_bit = source(cell["connections"]["ENA"][0])
         if enable_bit not in q_name:
             fail(f"enable of gate {instance} is not a register")
@@ -155,30 +160,70 @@ def registers(args):
         gates[name] = {"instance": instance, "clock": gated[0], "parent": clock,
                        "enable": q_name[enable_bit][1]}
 
-    # Registers by name, with the clock of every bit
+    # Net of a bit outside the gate wrappers, so that a nested gate is named
+    # by the nets of the module that holds it, not by the ports of its cell.
+    def outside_net(bit, what):
+        candidates = sorted((name.count("."), name) for name, net in module["netnames"].items()
+                            if not net.get("hide_name") and len(net["bits"]) == 1
+                            and not name.startswith(wrappers) and find(net["bits"][0]) == find(bit))
+        if not candidates or (len(candidates) > 1 and candidates[0][0] == candidates[1][0]):
+            fail(f"{what} is on one-bit nets {[name for _, name in candidates]}, not one")
+        return candidates[0][1]
+
+    # Nested gates: clocked from the GCLK pin of a regional gate
+    nested = {}
+    for name, cell in icgs.items():
+        if name in gates:
+            continue
+        instance = name.rsplit(".", 1)[0]
+        kind, root, _ = source(cell["connections"]["CLK"][0])
+        if root not in gates:
+            if root in icgs:
+                fail(f"gate {instance} is clocked from {root}, which is not a regional gate")
+            fail(f"gate {instance} is clocked from {kind} {root}, not a port or a regional gate")
+        kind, _, enable_bit = source(cell["connections"]["ENA"][0])
+        if enable_bit in q_name:
+            enable = q_name[enable_bit][1]
+        else:
+            enable = outside_net(enable_bit, f"enable of gate {instance}")
+        nested[name] = {"instance": instance, "region": gates[root]["clock"],
+                        "clock": outside_net(cell["connections"]["GCLK"][0], f"gated clock of {instance}"),
+                        "enable": enable, "enable_kind": "register" if enable_bit in q_name else "net",
+                        "bits": 0}
+
+    # Registers by name, with the region and nested gate of every bit
     found = collections.OrderedDict()
     for name in sorted(flops, key=lambda key: q_name[flops[key]["connections"]["Q"][0]][1]):
         cell = flops[name]
         kind, root, _ = source(cell["connections"]["CLK"][0])
+        inner = None
         if kind == "port":
             clock = root
         elif root in gates:
             clock = gates[root]["clock"]
+        elif root in nested:
+            clock = nested[root]["region"]
+            inner = nested[root]["clock"]
+            nested[root]["bits"] += len(cell["connections"]["Q"])
         else:
             fail(f"flop {name} is clocked from {kind} {root}")
         for bit in cell["connections"]["Q"]:
             _, register, index = q_name[bit]
             entry = found.setdefault(register, {"name": register, "bits": [], "clock": set()})
             entry["bits"].append(index)
-            entry["clock"].add(clock)
+            entry["clock"].add((clock, inner))
 
     table = []
     for entry in found.values():
         if len(entry["clock"]) != 1:
-            fail(f"register {entry['name']} is split over clocks {sorted(entry['clock'])}")
+            fail(f"register {entry['name']} is split over clocks {sorted(entry['clock'], key=str)}")
         width = len(module["netnames"][entry["name"]]["bits"])
+        clock, inner = entry["clock"].pop()
         table.append({"name": entry["name"], "bits": len(entry["bits"]), "width": width,
-                      "mask_bits": sorted(entry["bits"]), "clock": entry["clock"].pop()})
+                      "mask_bits": sorted(entry["bits"]), "clock": clock, "nested": inner})
+    for gate in nested.values():
+        if gate["bits"] == 0:
+            fail(f"nested gate {gate['instance']} clocks no flop")
 
     clocks = sorted({entry["clock"] for entry in table})
     unknown = set(clocks) - set(REGION_ORDER)
@@ -195,26 +240,31 @@ def registers(args):
         if name not in found:
             fail(f"no reset register {name}")
 
-    result = {"regions": regions, "registers": table, "total": sum(entry["bits"] for entry in table)}
+    result = {"regions": regions, "nested": sorted(nested.values(), key=lambda gate: gate["instance"]),
+              "registers": table, "total": sum(entry["bits"] for entry in table)}
     with open(args.out, "w") as file:
         json.dump(result, file, indent=1)
 
-    # Trace configuration: the registers, the clocks and the window counter
+    # Trace configuration: the registers, the clocks, the nested gate nets and
+    # the window counter
     signals = [entry["name"] for entry in table]
     signals += [region["clock"] for region in regions]
+    signals += [gate["clock"] for gate in result["nested"]]
+    signals += sorted({gate["enable"] for gate in result["nested"] if gate["enable_kind"] == "net"})
     with open(args.vlt, "w") as file:
         file.write("`verilator_config\n")
         file.write('tracing_off -scope "*"\n')
         for signal in signals:
             file.write(f'tracing_on -scope "{DUT_SCOPE}{signal}"\n')
         file.write(f'tracing_on -scope "{WINDOW_COUNTER}"\n')
-    print(f"workload_activity: {len(table)} registers, {result['total']} flops, {len(gates)} gates")
+    print(f"workload_activity: {len(table)} registers, {result['total']} flops, {len(gates)} regional gates, "
+          f"{len(nested)} nested gates")
 
 
 # ============================================================================
 # Comparison with the synthesized netlist
 # ============================================================================
-def compare_netlist(module, table, path):
+def compare_netlist(module, table, path, gates):
     find = buffer_classes(module)
     register_of = {}
     for entry in table:
@@ -242,6 +292,9 @@ def compare_netlist(module, table, path):
         mapped[register_of[find(net["bits"][index])]] += 1
     if total == 0:
         fail(f"no flops found in {path}")
+    netlist_gates = len(re.findall(r"^\s*ICG\w+\s+\S+\s*\(", text, re.M))
+    if netlist_gates != gates:
+        fail(f"{path} holds {netlist_gates} clock gate cells against {gates} gates in the RTL")
     changed = [(entry["name"], entry["bits"], mapped[entry["name"]]) for entry in table
                if mapped[entry["name"]] != entry["bits"]]
     return total, changed, unmapped
@@ -255,14 +308,19 @@ class Window:
         self.toggles = [0] * count
         self.edges = collections.Counter()
         self.enable_high = collections.Counter()
+        self.disagree = collections.Counter()
         self.opened = None
         self.closed = None
 
 
-def read_trace(path, registers, regions):
+def read_trace(path, registers, regions, nested):
     wanted = {DUT_SCOPE + entry["name"]: ("register", index) for index, entry in enumerate(registers)}
     for region in regions:
         wanted[DUT_SCOPE + region["clock"]] = ("clock", region["clock"])
+    for gate in nested:
+        wanted[DUT_SCOPE + gate["clock"]] = ("clock", gate["clock"])
+        if gate["enable_kind"] == "net":
+            wanted[DUT_SCOPE + gate["enable"]] = ("net", gate["enable"])
     wanted[WINDOW_COUNTER] = ("counter", None)
 
     # Header
@@ -300,13 +358,24 @@ def read_trace(path, registers, regions):
         traced = widths[DUT_SCOPE + entry["name"]]
         if traced != entry["width"]:
             fail(f"{entry['name']} has {traced} bits in the trace and {entry['width']} in the netlist")
+    for full, (kind, _) in wanted.items():
+        if kind in ("clock", "net") and widths[full] != 1:
+            fail(f"{full} has {widths[full]} bits in the trace, not one")
 
     masks = [sum(1 << bit for bit in entry["mask_bits"]) for entry in registers]
     index_of = {entry["name"]: index for index, entry in enumerate(registers)}
     resets = [index_of[name] for name in RESET_REGISTERS]
-    gated = [(region["clock"], region["parent"], index_of[region["enable"]]) for region in regions if region["enable"]]
+    gated = [(region["clock"], region["parent"], "register", index_of[region["enable"]])
+             for region in regions if region["enable"]]
+    for gate in nested:
+        if gate["enable_kind"] == "net":
+            gated.append((gate["clock"], gate["region"], "net", gate["enable"]))
+        else:
+            gated.append((gate["clock"], gate["region"], "register", index_of[gate["enable"]]))
     values = [0] * len(registers)
+    nets = {gate["enable"]: 0 for gate in nested}
     clocks = {region["clock"]: 0 for region in regions}
+    clocks.update({gate["clock"]: 0 for gate in nested})
     counter = 0
     steady = Window(len(registers))
     run = Window(len(registers))
@@ -328,7 +397,10 @@ def read_trace(path, registers, regions):
             active.append(run)
         rising = set()
         next_counter = counter
-        enables = {clock: values[index] for clock, _, index in gated}
+        # A nested gate enable is a combinational net. Its value from before
+        # the step is the one that the gate latch holds while the region
+        # clock is low.
+        enables = {clock: (values[key] if kind == "register" else nets[key]) for clock, _, kind, key in gated}
         try:
             for code, value in pending.items():
                 for kind, key in by_code[code]:
@@ -343,6 +415,8 @@ def read_trace(path, registers, regions):
                         if new and not clocks[key]:
                             rising.add(key)
                         clocks[key] = new
+                    elif kind == "net":
+                        nets[key] = new
                     else:
                         next_counter = new
         except ValueError:
@@ -350,9 +424,13 @@ def read_trace(path, registers, regions):
         for window in active:
             for clock in rising:
                 window.edges[clock] += 1
-            for clock, parent, _ in gated:
+            # Edge by edge, since the column gates of the queue all open
+            # equally often and a count alone would not tell them apart
+            for clock, parent, _, _ in gated:
                 if parent in rising and enables[clock]:
                     window.enable_high[clock] += 1
+                if (clock in rising) != (parent in rising and bool(enables[clock])):
+                    window.disagree[clock] += 1
         if counter == 0 and next_counter == 1:
             steady.opened = now
         if counter == 2 and next_counter == 3:
@@ -419,6 +497,17 @@ NETLIST_NOTES = {
     "u_scrambler.key":           "the flops of ``u_scrambler.state_q``",
 }
 
+# Lane region in the workload run on the RTL before the queue columns had
+# their own gates, steady window
+PREVIOUS_LANE = {
+    "source":  "RTL of commit 8b6368b",
+    "flops":   4660,
+    "cycles":  16384,
+    "open":    16381,
+    "held":    "90.53",
+    "toggles": 7227247,
+}
+
 REGION_TITLES = {
     "clk_read":  "read (FIFO read side, gearbox)",
     "clk_frame": "frame (framer, scrambler)",
@@ -454,18 +543,23 @@ def number(value):
 def report(args):
     with open(args.registers) as file:
         data = json.load(file)
-    registers, regions = data["registers"], data["regions"]
+    registers, regions, nested = data["registers"], data["regions"], data["nested"]
     with open(args.json) as file:
         module = json.load(file)["modules"][TOP]
-    netlist_total, changed, unmapped = compare_netlist(module, registers, args.netlist)
+    gate_count = sum(1 for region in regions if region["gate"]) + len(nested)
+    netlist_total, changed, unmapped = compare_netlist(module, registers, args.netlist, gate_count)
 
     began = time.time()
-    steady, run = read_trace(args.vcd, registers, regions)
+    steady, run = read_trace(args.vcd, registers, regions, nested)
     read_seconds = time.time() - began
     with open(args.log) as file:
         log = [line.rstrip() for line in file]
     if not any(line.startswith("FIGURE payload_gbps") for line in log):
         fail(f"no payload figure in {args.log}")
+
+    # Edges that reach a register, through its nested gate if it has one
+    def reach(window, entry):
+        return window.edges[entry["nested"] or entry["clock"]]
 
     # Figures per region and window
     def figures(window):
@@ -473,12 +567,41 @@ def report(args):
         for region in regions:
             clock = region["clock"]
             opened = window.edges[clock]
-            if region["enable"] and window.enable_high[clock] != opened:
+            if region["enable"] and (window.enable_high[clock] != opened or window.disagree[clock]):
                 fail(f"{clock}: {opened} gated edges against {window.enable_high[clock]} cycles with "
-                     f"{region['enable']} high")
-            toggles = sum(window.toggles[i] for i, entry in enumerate(registers) if entry["clock"] == clock)
+                     f"{region['enable']} high, {window.disagree[clock]} edges disagree")
+            members = [i for i, entry in enumerate(registers) if entry["clock"] == clock]
+            toggles = sum(window.toggles[i] for i in members)
+            flop_cycles = sum(registers[i]["bits"] * reach(window, registers[i]) for i in members)
             result[clock] = {"cycles": window.edges[region["parent"]], "open": opened,
-                             "flop_cycles": region["bits"] * opened, "held": region["bits"] * opened - toggles}
+                             "flop_cycles": flop_cycles, "held": flop_cycles - toggles}
+        for gate in nested:
+            opened = window.edges[gate["clock"]]
+            if window.enable_high[gate["clock"]] != opened or window.disagree[gate["clock"]]:
+                fail(f"{gate['instance']}: {opened} gated edges against {window.enable_high[gate['clock']]} "
+                     f"{gate['region']} edges with {gate['enable']} high, {window.disagree[gate['clock']]} "
+                     f"edges disagree")
+        return result
+
+    # Nested gates per region, with the open share of each gate
+    def nested_figures(window):
+        result = {}
+        for region in regions:
+            clock = region["clock"]
+            inner = [gate for gate in nested if gate["region"] == clock]
+            if not inner:
+                continue
+            region_edges = window.edges[clock]
+            if region_edges == 0:
+                fail(f"{clock} has nested gates and no edge in a window")
+            shares = [window.edges[gate["clock"]] / region_edges for gate in inner]
+            members = [i for i, entry in enumerate(registers) if entry["nested"] and entry["clock"] == clock]
+            flop_cycles = sum(registers[i]["bits"] * reach(window, registers[i]) for i in members)
+            result[clock] = {"gates": len(inner), "enables": len({gate["enable"] for gate in inner}),
+                             "bits": sum(gate["bits"] for gate in inner), "edges": region_edges,
+                             "mean": 100.0 * sum(shares) / len(shares), "min": 100.0 * min(shares),
+                             "max": 100.0 * max(shares), "flop_cycles": flop_cycles,
+                             "held": flop_cycles - sum(window.toggles[i] for i in members)}
         return result
 
     def held_share(result):
@@ -487,14 +610,16 @@ def report(args):
 
     steady_figures = figures(steady)
     run_figures = figures(run)
+    steady_nested = nested_figures(steady)
+    run_nested = nested_figures(run)
 
     ranked = []
     for i, entry in enumerate(registers):
-        flop_cycles = entry["bits"] * steady.edges[entry["clock"]]
+        flop_cycles = entry["bits"] * reach(steady, entry)
         ranked.append((flop_cycles - steady.toggles[i], flop_cycles, entry))
     ranked.sort(key=lambda item: (-item[0], item[2]["name"]))
     for _, _, entry in ranked[:25]:
-        if entry["name"] not in LOADS:
+        if not load_condition(entry["name"]):
             fail(f"no load condition recorded for {entry['name']}")
 
     text = []
@@ -516,9 +641,13 @@ def report(args):
     def ns(picoseconds):
         return f"{picoseconds / 1000:,.3f}"
 
+    def per_cycle(item):
+        return f"{item['flop_cycles'] / item['cycles']:,.1f}" if item["cycles"] else "-"
+
     yosys = args.yosys.split(" (")[0]
     verilator = " ".join(args.verilator.split()[:2])
     trace_mb = os.path.getsize(args.vcd) / 1e6
+    enable_nets = sorted({gate["enable"] for gate in nested if gate["enable_kind"] == "net"})
 
     add(".. ============================================================================")
     add(".. workload_activity.rst")
@@ -533,9 +662,10 @@ def report(args):
     add("==========================")
     add()
     para("Every flop of vihren_fa is clocked either from one of the five regional clock gates or directly "
-         "from clk_core, clk_host or clk_apb. This record gives, for the workload run of the testbench, the "
-         "number of flops in each of these regions, how often each gate is open, and how often the flops "
-         "behind it hold their value at an edge that reaches them. The figures are the base for judging "
+         "from clk_core, clk_host or clk_apb. A gate clocked from a regional gate is a nested gate, and its "
+         "flops belong to the region of that gate. This record gives, for the workload run of the "
+         "testbench, the number of flops in each region, how often each gate is open, and how often the "
+         "flops hold their value at an edge that reaches them. The figures are the base for judging "
          "register-level clock gating and for the power estimate.")
 
     # Run
@@ -543,14 +673,18 @@ def report(args):
     para("The register list comes from the committed RTL, read by Yosys with ``read_slang`` and taken through "
          "``proc`` and ``flatten`` without optimization. The clock gate cell and the two macros are black "
          "boxes. The clock pin of every flop cell is followed through the port buffers to a clock port or "
-         "to the GCLK pin of a gate, and the ENA pin of each gate to the register that drives it.")
+         "to the GCLK pin of a gate. A gate whose CLK pin is reached from a clock port is a regional gate, "
+         "and its ENA pin is followed to the register that drives it. A gate whose CLK pin is reached from "
+         "the GCLK pin of a regional gate is a nested gate, and its ENA pin is followed to the net that "
+         "drives it. Any other clock source stops the script.")
     para(f"The unmodified testbench is built with Verilator (``--binary --timing --trace``) under a top "
          f"module (tests/activity/vfa_activity_tb.sv) that instantiates ``vfa_tb`` and opens a VCD trace. A "
          f"configuration file generated from the register list limits the trace to the {len(registers)} "
-         f"registers, the eight clock nets and the multiframe counter of the monitor ({trace_mb:.0f} MB). "
-         f"The gate cell is the behavioural model in tests/latency/, and the macros are the models in "
-         f"models/. The run takes the plusargs ``{args.plusargs}``, the last one added as the sign-off bench "
-         f"adds it, and ends with these lines.")
+         f"registers, the {len(regions)} region clock nets, the {len(nested)} gated clock nets and "
+         f"{len(enable_nets)} enable nets of the nested gates, and the multiframe counter of the monitor "
+         f"({trace_mb:.0f} MB). The gate cell is the behavioural model in tests/latency/, and the macros are "
+         f"the models in models/. The run takes the plusargs ``{args.plusargs}``, the last one added as the "
+         f"sign-off bench adds it, and ends with these lines.")
     add("::")
     add()
     for line in log:
@@ -571,8 +705,8 @@ def report(args):
     add()
     seconds = [value / 1000 for value in args.milliseconds] + [read_seconds]
     para(f"The tools and the time of each step are listed in the following table. The measurement takes "
-         f"about {sum(seconds):.0f} s with four build jobs, most of it in the C++ build of "
-         f"the bench, plus the synthesis run that make starts when the netlist is missing.")
+         f"about {sum(seconds):.0f} s, most of it in the C++ build of the bench, plus the synthesis run "
+         f"that make starts when the netlist is missing.")
     add(table(["Step", "Tool", "Seconds"],
               [["register structure", yosys, f"{seconds[0]:.1f}"],
                ["bench build", verilator, f"{seconds[1]:.1f}"],
@@ -584,20 +718,24 @@ def report(args):
     # Count
     section("2. Flops per Region")
     para(f"The RTL holds {number(data['total'])} flops in {len(registers)} registers. The regions are listed "
-         f"in the following table, with each gate and its enable register as found in the netlist.")
+         f"in the following table, with each regional gate and its enable register as found in the netlist. "
+         f"The flops behind nested gates are counted in the region of the outer gate and given again in the "
+         f"Nested column.")
     rows = [[REGION_TITLES[region["clock"]], region["clock"], region["gate"] or "-", region["enable"] or "-",
+             number(sum(gate["bits"] for gate in nested if gate["region"] == region["clock"])),
              number(region["bits"])] for region in regions]
-    rows.append(["total", "", "", "", number(data["total"])])
-    add(table(["Region", "Clock", "Gate", "Enable", "Flops"], rows, ["<", "<", "<", "<", ">"]))
+    rows.append(["total", "", "", "", number(sum(gate["bits"] for gate in nested)), number(data["total"])])
+    add(table(["Region", "Clock", "Gate", "Enable", "Nested", "Flops"], rows, ["<", "<", "<", "<", ">", ">"]))
     add()
     core_bits = sum(region["bits"] for region in regions if region["parent"] == "clk_core")
     gated_bits = sum(region["bits"] for region in regions if region["parent"] == "clk_core" and region["gate"])
     para(f"Of the {number(core_bits)} flops on clk_core, {number(gated_bits)} "
          f"({percent(gated_bits, core_bits)}%) sit behind a regional gate.")
     para(f"The synthesized netlist ({args.netlist}) holds {number(netlist_total)} flops, "
-         f"{number(data['total'] - netlist_total)} fewer than the RTL. Its flops are named after the nets "
-         f"they drive, and {number(netlist_total - len(unmapped))} of them map by name onto an RTL register "
-         f"bit. The registers whose count differs are listed in the following table.")
+         f"{number(data['total'] - netlist_total)} fewer than the RTL, and {gate_count} clock gate cells, as "
+         f"many as the RTL. Its flops are named after the nets they drive, and "
+         f"{number(netlist_total - len(unmapped))} of them map by name onto an RTL register bit. The "
+         f"registers whose count differs are listed in the following table.")
     add(table(["Register", "RTL", "Netlist", "Cause"],
               [[name, rtl, flops, NETLIST_NOTES.get(name, "not explained")] for name, rtl, flops in changed],
               ["<", ">", ">", "<"]))
@@ -613,56 +751,128 @@ def report(args):
 
     # Regions
     section("3. Gate Enables and Held Flops")
-    para("For each region the following table gives the share of its clock cycles in which the gate enable is "
-         "high, and the share of flop-cycles in which Q does not change, so that D equals Q at the edge. Only "
-         "the edges that reach the flops count, which in an ungated region is every edge. The gated edges are "
-         "counted on the gated clock net and checked against the cycles in which the enable register is high "
-         "before the edge. The two counts are equal in every region.")
+    para("For each region the following table gives the share of its clock cycles in which the regional gate "
+         "enable is high, the number of flops that an edge of the parent clock reaches on average, and the "
+         "share of those flop-cycles in which Q does not change, so that D equals Q at the edge. Only the "
+         "edges that reach a flop count, which behind a nested gate are the edges at which that gate is "
+         "open, and in an ungated region are every edge. The gated edges are counted on the gated clock net "
+         "and checked edge by edge against the cycles in which the enable register is high before the edge. "
+         "The two agree at every edge in every region.")
     rows = []
     for region in regions:
         clock = region["clock"]
         one = steady_figures[clock]
         whole = run_figures[clock]
         rows.append([clock, number(region["bits"]), number(one["cycles"]), number(one["open"]),
-                     percent(one["open"], one["cycles"]), percent(one["held"], one["flop_cycles"]),
+                     percent(one["open"], one["cycles"]), per_cycle(one), percent(one["held"], one["flop_cycles"]),
                      percent(whole["open"], whole["cycles"]), percent(whole["held"], whole["flop_cycles"])])
-    rows.append(["all", number(data["total"]), "", "", "", held_share(steady_figures), "",
+    rows.append(["all", number(data["total"]), "", "", "", "", held_share(steady_figures), "",
                  held_share(run_figures)])
-    add(table(["Region", "Flops", "Cycles", "Gate open", "Enable %", "Held %", "Run enable %", "Run held %"],
-              rows))
+    add(table(["Region", "Flops", "Cycles", "Gate open", "Enable %", "Flops clocked", "Held %", "Run enable %",
+               "Run held %"], rows))
     add()
-    para("Cycles, open edges and the first two shares are from the steady window. The last two columns give "
-         "the shares over the run window.")
+    core_clocked = sum(steady_figures[region["clock"]]["flop_cycles"] for region in regions
+                       if region["parent"] == "clk_core")
+    para(f"Cycles, open edges, flops clocked per cycle and the first two shares are from the steady window. "
+         f"The last two columns give the shares over the run window. On clk_core an edge reaches "
+         f"{core_clocked / steady.edges['clk_core']:,.1f} of the {number(core_bits)} flops on average.")
+
+    # Nested gates
+    section("4. Nested Gates")
+    if set(steady_nested) - {"clk_lane"}:
+        fail(f"nested gates outside the lane queue, in {sorted(set(steady_nested) - {'clk_lane'})}")
+    lane = steady_nested.get("clk_lane")
+    if lane:
+        para(f"The lane queue (``u_lane.g_entry[k].g_column[c].bits_q``) holds {lane['enables']} entries of "
+             f"{lane['gates'] // lane['enables']} columns, each column clocked from ``clk_lane`` through its "
+             f"own gate (``u_cg_column``). All columns of an entry share one enable, the combinational "
+             f"``load`` of that entry. The following table gives the number of nested gates and of their "
+             f"enable nets, their flops, and the share of the region's clock edges at which each gate is "
+             f"open, as the mean, minimum and maximum over the gates. The gated edges of each gate are "
+             f"counted on its gated clock net and checked edge by edge against the region's edges with the "
+             f"enable net high before the edge. The two agree at every edge of every gate.")
+    else:
+        para("The RTL has no nested gates.")
+    rows = []
+    for clock, one in steady_nested.items():
+        whole = run_nested[clock]
+        rows.append([clock, one["gates"], one["enables"], number(one["bits"]), number(one["edges"]),
+                     f"{one['mean']:.2f}", f"{one['min']:.2f}", f"{one['max']:.2f}",
+                     percent(one["held"], one["flop_cycles"]), f"{whole['mean']:.2f}",
+                     percent(whole["held"], whole["flop_cycles"])])
+    if rows:
+        add(table(["Region", "Gates", "Enables", "Flops", "Region edges", "Open mean %", "Open min %",
+                   "Open max %", "Held %", "Run open mean %", "Run held %"], rows))
+        add()
+        para("Region edges, the open shares and the held share of the nested flops are from the steady window. "
+             "The last two columns are over the run window.")
+
+    # Lane region before and after
+    section("5. Lane Region Before and After the Column Gates")
+    after = steady_figures["clk_lane"]
+    before_clocked = PREVIOUS_LANE["flops"] * PREVIOUS_LANE["open"] / PREVIOUS_LANE["cycles"]
+    after_clocked = after["flop_cycles"] / after["cycles"]
+    after_held = percent(after["held"], after["flop_cycles"])
+    after_toggles = after["flop_cycles"] - after["held"]
+    para(f"Before the column gates ({PREVIOUS_LANE['source']}), every edge of ``clk_lane`` reached all "
+         f"{number(PREVIOUS_LANE['flops'])} flops of the lane region, the queue included, so "
+         f"{before_clocked:,.1f} flops were clocked per clk_core cycle and {PREVIOUS_LANE['held']}% of those "
+         f"flop-cycles held their value. With the column gates a queue entry is clocked only in the cycle "
+         f"that loads it, and {after_clocked:,.1f} flops are clocked per cycle, "
+         f"{100.0 * after_clocked / before_clocked:.1f}% of the figure before, of which {after_held}% hold. "
+         f"The held share is lower because the queue edges that are left each load a new word. "
+         + (f"The flops of the region toggle {number(after_toggles)} times, exactly as often as before, so the "
+            f"column gates remove only edges at which a flop holds. "
+            if after_toggles == PREVIOUS_LANE["toggles"] else
+            f"The flops of the region toggle {number(after_toggles)} times against "
+            f"{number(PREVIOUS_LANE['toggles'])} before. ")
+         + "The steady windows of both runs have the same length, and the figures are compared in the "
+         "following table.")
+    add(table(["Lane region, steady window", "Before", "After"],
+              [["flops", number(PREVIOUS_LANE["flops"]),
+                number(next(region["bits"] for region in regions if region["clock"] == "clk_lane"))],
+               ["clk_core cycles", number(PREVIOUS_LANE["cycles"]), number(after["cycles"])],
+               ["gate open", number(PREVIOUS_LANE["open"]), number(after["open"])],
+               ["flops clocked per cycle", f"{before_clocked:,.1f}", f"{after_clocked:,.1f}"],
+               ["held %", PREVIOUS_LANE["held"], after_held],
+               ["toggles per cycle", f"{PREVIOUS_LANE['toggles'] / PREVIOUS_LANE['cycles']:,.1f}",
+                f"{after_toggles / after['cycles']:,.1f}"]]))
+    add()
 
     # Registers
-    section("4. Registers Held Most")
-    para("The following table lists the 25 registers with the most held flop-cycles (bits times held edges) in "
-         "the steady window, with the condition under which each loads, read from the RTL.")
+    section("6. Registers Held Most")
+    para("The following table lists the 25 registers with the most held flop-cycles (bits times held edges "
+         "that reach them) in the steady window, with the condition under which each loads, read from the "
+         "RTL.")
     add(table(["Register", "Clock", "Bits", "Held flop-cycles", "Held %", "Loads on"],
               [[entry["name"], entry["clock"], number(entry["bits"]), number(held), percent(held, flop_cycles),
-                LOADS[entry["name"]]] for held, flop_cycles, entry in ranked[:25]],
+                load_condition(entry["name"])] for held, flop_cycles, entry in ranked[:25]],
               ["<", "<", ">", ">", ">", "<"]))
     add()
     held_all = sum(item["held"] for item in steady_figures.values())
     para(f"These 25 registers take {percent(sum(item[0] for item in ranked[:25]), held_all)}% of the held "
-         f"flop-cycles of the steady window, and ``u_lane.entry_q`` alone "
-         f"{percent(next(item[0] for item in ranked if item[2]['name'] == 'u_lane.entry_q'), held_all)}%.")
+         f"flop-cycles of the steady window"
+         + (f", and the lane queue behind the nested gates {percent(lane['held'], held_all)}%." if lane else "."))
 
     # Limits
-    section("5. Not Checked")
+    section("7. Not Checked")
     para("The activity is that of the RTL in a two-state, zero-delay simulation. Glitches and scan are not "
          "simulated, the netlist with its merged and recoded flops was not run, and the macros' own activity "
-         "is not counted. The unknown macro contents of ``+sram_fill=unknown`` become random values in "
-         "Verilator. Only the workload run with its default seed was measured. The gate cell is the "
-         "project's behavioural model, not the cell model of the sign-off bench. The load conditions were "
-         "read from the RTL by hand and are not checked by a tool.")
+         "is not counted. The enables of the nested gates are combinational nets and are read once per time "
+         "step, so a hazard on them would not be seen. The unknown macro contents of ``+sram_fill=unknown`` "
+         "become random values in Verilator. Only the workload run with its default seed was measured. The "
+         "gate cell is the project's behavioural model, not the cell model of the sign-off bench. The load "
+         "conditions were read from the RTL by hand and are not checked by a tool. The figures before the "
+         "column gates are typed in from a run of this measurement on that RTL, which gave the figures of "
+         "the earlier run in every region.")
 
     while text and not text[-1]:
         text.pop()
     with open(args.record, "w") as file:
         file.write("\n".join(text) + "\n")
     print(f"workload_activity: steady window {ns(steady.opened)} to {ns(steady.closed)} ns, "
-          f"{steady.edges['clk_core']} clk_core cycles, {held_share(steady_figures)}% of flop-cycles held")
+          f"{steady.edges['clk_core']} clk_core cycles, {held_share(steady_figures)}% of flop-cycles held, "
+          f"lane {after_clocked:,.1f} flops clocked per cycle")
 
 
 def main():

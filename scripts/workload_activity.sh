@@ -10,7 +10,8 @@ usage="usage: scripts/workload_activity.sh [--record FILE] [--netlist FILE]
   --record FILE   run record to write (default runs/workload_activity.rst)
   --netlist FILE  synthesized netlist to compare the flop count with
                   (default build/vihren_fa/1_synth.v)
-  ACTIVITY_SECONDS limits the simulation (default 300)"
+  ACTIVITY_SECONDS limits the simulation (default 300)
+  ACTIVITY_JOBS sets the build jobs of Verilator (default 4)"
 
 record=runs/workload_activity.rst
 netlist=build/vihren_fa/1_synth.v
@@ -105,7 +106,7 @@ done
 timeout 1200 verilator --binary --timing -Wno-fatal -Wno-lint -Wno-style \
     --timescale "$timescale" $includes \
     --trace --trace-max-width 8192 \
-    --top-module vfa_activity_tb --Mdir "$out/obj" -o vfa_activity -j 4 \
+    --top-module vfa_activity_tb --Mdir "$out/obj" -o vfa_activity -j "${ACTIVITY_JOBS:-4}" \
     "$out/trace.vlt" $model_files $design_files $bench_files $wrapper \
     > "$out/build.log" 2>&1
 status=$?
