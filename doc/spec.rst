@@ -736,14 +736,16 @@ from leaf to leaf at almost every flop.
 9.2 Register Activity
 ---------------------
 
-On the workload, 77.3% of all flop-cycles hold their value. The regional
-gates are open in 91% (frame) to 100% of the cycles, so they save little on
-the workload. The lane queue (``u_lane.entry_q``, 4,112 flops) holds its
-value in 94.7% of its cycles, because each of its eight entries is written
-once in eight pushes. It carries 46% of all held flop-cycles. The corner-turn
-write data (1,024 flops) holds in 79.0% and the gearbox residue and word
-(1,024 flops) in 62% to 80%. The figures are those of the workload activity
-record, sections 3 and 4.
+On the workload of release 1.0, 77.3% of all flop-cycles held their value.
+The regional gates are open in 91% (frame) to 100% of the cycles, so they
+save little on the workload. The lane queue (``u_lane.entry_q``, 4,112
+flops) held its value in 94.7% of its cycles, because each of its eight
+entries is written once in eight pushes, and it carried 46% of all held
+flop-cycles. The corner-turn write data (1,024 flops) holds in 79.0% and the
+gearbox residue and word (1,024 flops) in 62% to 80%. With the column gates
+of section 9.3 the lane region clocks 981.5 flops a cycle instead of 4,659.1,
+and each column gate is open in 10.55% of the cycles. The figures are those
+of the workload activity record, sections 3 to 6.
 
 9.3 Measures
 ------------
