@@ -285,3 +285,11 @@ cases through them. The findings are listed in the following table.
      - low
      - Corrected.
      - reading of the specification and sources
+   * - P-R13
+     - The tree builder stopped with CTS-0056 on the column gate nets,
+       whose names hold escaped brackets.
+     - serious
+     - Each column gate net is renamed ``clk_column_N`` before the tree is
+       built. With it the stage completes, every column gate net gets a
+       tree, and the worst column clock-pin slew at TT is 13.5 ps.
+     - clock stage of run R24
