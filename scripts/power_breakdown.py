@@ -39,14 +39,20 @@ def read_netlist(path):
     body = text[text.index(";") + 1:]
     instances = {}
     statement = re.compile(r"^\s*(\w+)\s+(\\\S+|\w+)\s*\((.*?)\)\s*;", re.S | re.M)
-    connection = re.compile(r"\.(\w+)\s*\(\s*(\\\S+\s|[^()\s]+)?\s*\)")
+    connection = re.compile(r"\.(\w+)\s*\(\s*(\{[^}]*\}|\\\S+\s|[^()\s]+)?\s*\)")
     for match in statement.finditer(body):
         cell, name, pins = match.groups()
         if cell in ("input", "output", "wire", "inout", "assign", "module"):
             continue
         connections = {}
         for pin, net in connection.findall(pins):
-            if net:
+            if net.startswith("{"):
+                # A bus pin, most significant bit first
+                bits = [bit.strip() for bit in net[1:-1].split(",")]
+                for index, bit in enumerate(reversed(bits)):
+                    if bit and "'" not in bit:
+                        connections[f"{pin}[{index}]"] = bit.lstrip("\\")
+            elif net:
                 connections[pin] = net.strip().lstrip("\\")
         instances[name.lstrip("\\")] = (cell, connections)
     if not instances:
