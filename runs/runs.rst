@@ -12,7 +12,8 @@ table, with its record: runs/r14_clock_trees.rst for R14 and R15, and
 runs/r16_closure.rst for R16, runs/r17_closure.rst for R17 and the
 ECO trials E17 on the R16 database, and runs/r18_closure.rst for R18 and
 the ECO trials E18 and E19 on the R17 database, and runs/r19_closure.rst for
-R19 and the clock balance trial R19c on its routed database. Slack is at
+R19 and the clock balance trial R19c on its routed database, and
+runs/r20_power_recovery.rst for R20 to R24 and their power estimates. Slack is at
 SS with 5% OCV and the clock uncertainties; before the clock tree it rests
 on ideal clocks and placement wire estimates. Hold, overflow and DRC are blank where the stage was not
 reached.
@@ -57,4 +58,14 @@ R19    empty build folder, scan     routed      +23.3        0            +9.1  
        inputs buffered, global-
        route repair with scan_en
        free, ECO clock pad swap
+R20    release 1.0 rebuilt from an  routed      +23.3        0            +9.1    0            0      -
+       empty build folder
+R21    P1 leaf clusters, P2 chains  clock tree  +4.9         0            +14.4   -            -      -
+       by leaf (trial on R20)
+R22    R21 balanced on global-      clock tree  -            -            -       -            -      -
+       route parasitics (trial)
+R23    capped branch balance, no    clock tree  +5.1         0            +14.2   -            -      -
+       macro lead pad (trial)
+R24    column-gated lane queue,     global      +1.3         0            +11.7   growing      -      -
+       P1 to P3                     route       (tree)                            (stopped)
 =====  ===========================  ==========  ===========  ===========  ======  ===========  =====  ===========

@@ -16,17 +16,24 @@ note in [doc/trunk_plan.rst](doc/trunk_plan.rst). Run records are in
 
 ## Status
 
-The design is **signed off** as release 1.0 (see Release below). The
-closing run R19 passes every check of the sign-off command and every one of
-the project's own scripts. Its build folder started empty: commit `4018c4f`
-built the layout up to the detailed route, and commit `ba39282`, which
-changed only the ECO stage script, rebuilt the ECO stage, the final
-database and every sign-off part (runs/r19_closure.rst section 1). With the
-pending list removed (commit `c725e93`), the sign-off command's run with
-`--record` ended **SIGNOFF PASS** and wrote runs/signoff.csv. `make
-signoff` at commit `02bc5e2` then passed every part, and `signoff run
---release` ended SIGNOFF PASS. The figures below come from R19. The RTL is
-frozen at commit `62dcdf6`.
+Release 1.0, at commit `02bc5e2`, is the signed-off design (see Release
+below), and the figures of the targets table come from its closing run R19.
+The main branch now carries the work towards release 1.1, a power recovery
+with the same function, ports, outline and targets. **The head of the main
+branch is not signed off**: its RTL differs from release 1.0 (the lane
+queue's column clock gates) and its layout has not yet been routed. Release
+1.0 stays buildable from its own commit.
+
+The closing run R19 of release 1.0 passes every check of the sign-off
+command and every one of the project's own scripts. Its build folder
+started empty: commit `4018c4f` built the layout up to the detailed route,
+and commit `ba39282`, which changed only the ECO stage script, rebuilt the
+ECO stage, the final database and every sign-off part
+(runs/r19_closure.rst section 1). With the pending list removed (commit
+`c725e93`), the sign-off command's run with `--record` ended **SIGNOFF
+PASS** and wrote runs/signoff.csv. `make signoff` at commit `02bc5e2` then
+passed every part, and `signoff run --release` ended SIGNOFF PASS. The RTL
+of release 1.0 was frozen at commit `62dcdf6`.
 
 ![Routed vihren_fa, run R19](runs/r19_route.png)
 
@@ -131,6 +138,54 @@ Open with the release, each with its figure:
   START_LEVEL. Counted from the read itself, those 114 reads would wait up
   to 177 cycles, one over the 176 of the target.
 
+## Release 1.1 Work
+
+Release 1.1 is a power recovery of the standard cells on the workload. Its
+plan is specification section 9: the measures P1 to P4, each with the
+group of the release 1.0 breakdown that it acts on and its expected
+saving, and the targets of section 9.4. The plan and its RTL and clock
+changes were reviewed before their runs (doc/design_review.rst section 3).
+The breakdown of release 1.0, the clock-stage trials and the first run with
+every measure are recorded in runs/r20_power_recovery.rst. What is done:
+
+- Release 1.0 was rebuilt from an empty build folder (run R20) and repeats
+  R19; its workload power is 163.45 mW, of which the standard cells draw
+  64.07 mW, and the clock leaf buffers alone 15.44 mW.
+- P1 (leaf clusters of 20 flops on BUFx6f) and P2 (scan chains stitched by
+  clock leaf) took the clock network of the clock-stage estimate from
+  19.2 to 7.6 mW and the stage's hold buffers from 9,238 to 5,084 on
+  release 1.0's placement (trials R21 and R23).
+- P3 gates the lane queue per 32-bit column of each entry (136 gates); the
+  locked testbench, coverage and mutants pass on the changed RTL, and the
+  lane region clocks 981.5 flops a cycle instead of 4,659.1. With P1 to P3
+  the clock-stage estimate of the standard cells fell from 130.5 to
+  99.7 mW at default data activity (run R24).
+- The sign-off configuration holds the power targets as goals, and the own
+  clock check holds clk_core to 340 ps and 70 ps. The ECO stage no longer
+  swaps clock pads.
+
+What is open, with its best figure:
+
+| Target of release 1.1 | Limit | Best so far | Source | State |
+|---|---|---|---|---|
+| Standard cells on the workload at TT | 48.0 mW | 64.07 mW (R20); R24 not routed | signoff power | open |
+| Total workload power at TT | 147.4 mW | 163.45 mW (R20) | signoff power | open |
+| clk_core insertion at SS, extracted, no pad swap | 340 ps | 347.3 ps with the swap (R19); R24 estimate 332.0 ps before routing | own clock check | open |
+| clk_core skew at SS, TT and FF, both modes | 70 ps | 78.5 ps at FF (R19) | own clock check | open |
+| Worst setup and hold | +15 ps, +5 ps | +23.3 ps, +9.1 ps (R19, R20) | signoff slack | met on release 1.0 |
+| Worst slew | 300 ps | 315.3 ps (R19) | signoff electrical | open |
+
+R24's global route did not converge: with the column-gated queue the
+placement crowds the horizontal tracks over the east column of turn macros
+(x 120 to 160 um), and the overflow grew over the congestion iterations.
+So no layout of the head of main exists beyond the clock stage, and every
+check that reads the final layout is listed in signoff/pending with that
+reason. The clock insertion is also over its target on the R24 estimate,
+through the read region's far branch and the column gate stage. Both are
+the next work. The power figures of R21 to R24 are placement estimates with
+default data activity; only the sign-off command's power check on a routed
+layout counts for the targets.
+
 ## Tools
 
 The project needs the machine's tools on the path: `signoff` (the sign-off
@@ -155,6 +210,8 @@ and Python 3. ASAP7 is read in place from `$FLOW_HOME/platforms/asap7`.
 | `make handoff` | hand-off views (GDS, LEF, Liberty at SS, TT and FF, netlists, SPEF, SDC) into `build/vihren_fa/handoff/` |
 | `make branches` | per-branch clock latency table of the final database |
 | `make check-macro-hold` | hold slack at FF on every macro input pin |
+| `make power-estimate`, `make power-breakdown` | TT power per instance of a stage database (default data activity), and any such table, or the sign-off command's power/instances.tsv, grouped by clock network level, region, registers and hold buffers |
+| `make activity` | register activity of the workload run per clock region and nested gate (runs/workload_activity.rst) |
 
 `make test` is the test command that CI runs. `build/` may be a link to a
 cache folder; every result is rebuilt from committed files.
