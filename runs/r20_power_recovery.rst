@@ -167,7 +167,16 @@ horizontal, and grew from 1,208 congested gcells at iteration 10 to 1,824
 at iteration 20. The congested nets are mainly the lane register outputs
 ``push_lane`` with their inverters, which now feed the queue flops
 directly, and the turn macros' read data. R24 was stopped during the
-second round of congestion iterations. The same plain global route on
+second round of congestion iterations.
+
+The placements show where the extra crossings come from. The turn macros'
+read data (2 x 512 nets) feed the lane multiplexers, whose outputs are the
+lane registers anchored in the channel. In R20, 1,529 of the 2,048 loads of
+those nets lay west of the east macro column and 519 east of it; in R24,
+881 lay west and 1,167 east. The multiplexers have moved towards the queue,
+so their inputs cross the column eastwards and their outputs cross it back
+to the anchored lane registers, whose outputs then cross a third time to
+the queue. The same plain global route on
 R23's clock-stage database (release 1.0 RTL with the new clock stage)
 ended with no overflow, and on R20's after 14 extra iterations, so the
 congestion comes with the new RTL's placement, not with the clock stage.
@@ -179,8 +188,8 @@ No layout of the release 1.1 RTL has been routed, so none of its sign-off
 figures exist: power on the workload, timing on extracted parasitics, the
 clock targets, DRC, LVS and IR drop. The power figures of sections 3 and 5
 are placement estimates with default data activity. The next attempt has
-to relieve the east turn column (the placement of the queue and of the lane
-multiplexers against the anchored lane registers) and shorten the read
+to keep the lane multiplexers in the channel, where release 1.0 had them,
+to relieve the east turn column and shorten the read
 region's far branch and the column gate stage before the clock stage can
 reach 340 ps. Every macro figure rests on the typical-only views and is an
 estimate.

@@ -176,8 +176,10 @@ What is open, with its best figure:
 | Worst slew | 300 ps | 315.3 ps (R19) | signoff electrical | open |
 
 R24's global route did not converge: with the column-gated queue the
-placement crowds the horizontal tracks over the east column of turn macros
-(x 120 to 160 um), and the overflow grew over the congestion iterations.
+placer moved most lane multiplexers from the turn channel to the east of
+the east column of turn macros, so the read data and the lane bits cross
+that column up to three times, and the horizontal overflow over it (x 120
+to 160 um) grew over the congestion iterations.
 So no layout of the head of main exists beyond the clock stage, and every
 check that reads the final layout is listed in signoff/pending with that
 reason. The clock insertion is also over its target on the R24 estimate,
