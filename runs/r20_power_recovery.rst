@@ -1,10 +1,10 @@
 .. ============================================================================
 .. r20_power_recovery.rst
-.. Power recovery runs R20 to R24 of release 1.1
+.. Power recovery runs R20 to R25 of release 1.1
 .. ============================================================================
 
 =========================
-R20 to R24 Power Recovery
+R20 to R25 Power Recovery
 =========================
 
 1. Runs
@@ -180,6 +180,14 @@ the queue. The same plain global route on
 R23's clock-stage database (release 1.0 RTL with the new clock stage)
 ended with no overflow, and on R20's after 14 extra iterations, so the
 congestion comes with the new RTL's placement, not with the clock stage.
+
+A trial (R25) then held the fan-in cone of the lane registers, 4,051
+cells up to registers and macros, in the channel (x 102.5 to 122.2 um) by
+a placement region for the global placer. The placement stage stopped in
+repair_design with ``[CRITICAL RSZ-2008] buffering pin _76058_/Y: wire step
+options empty``, on the inverter after ``read_valid2``, the load enable of
+the lane registers. Taking the region away after the global placement did
+not change that, so the trial gave no placement to judge.
 
 6. Not Run or Open
 ==================
