@@ -173,7 +173,8 @@ The placements show where the extra crossings come from. The turn macros'
 read data (2 x 512 nets) feed the lane multiplexers, whose outputs are the
 lane registers anchored in the channel. In R20, 1,529 of the 2,048 loads of
 those nets lay west of the east macro column and 519 east of it; in R24,
-881 lay west and 1,167 east. The multiplexers have moved towards the queue,
+881 lay west and 1,167 east, all 1,167 of them OA21x2 cells of the
+multiplexers' first level. The multiplexers have moved towards the queue,
 so their inputs cross the column eastwards and their outputs cross it back
 to the anchored lane registers, whose outputs then cross a third time to
 the queue. The same plain global route on
