@@ -1,10 +1,10 @@
 .. ============================================================================
 .. r20_power_recovery.rst
-.. Power recovery runs R20 to R25 of release 1.1
+.. Power recovery runs R20 to R26 of release 1.1
 .. ============================================================================
 
 =========================
-R20 to R25 Power Recovery
+R20 to R26 Power Recovery
 =========================
 
 1. Runs
@@ -188,7 +188,10 @@ a placement region for the global placer. The placement stage stopped in
 repair_design with ``[CRITICAL RSZ-2008] buffering pin _76058_/Y: wire step
 options empty``, on the inverter after ``read_valid2``, the load enable of
 the lane registers. Taking the region away after the global placement did
-not change that, so the trial gave no placement to judge.
+not change that, so the trial gave no placement to judge. A second trial
+(R26) let the global placer fill the turn channel to 75% instead of 60%:
+1,081 of the first-level multiplexer loads still lay east of the column,
+so the channel's density is not what pushes them out.
 
 6. Not Run or Open
 ==================
