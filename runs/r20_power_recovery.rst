@@ -138,7 +138,10 @@ nets renamed. The stages took 37 s (synthesis), 100 s (floorplan), 464 s
 The queue's load multiplexers are gone (56,307 cells after synthesis
 against R20's 65,520), and start utilisation fell from 47.2% to 45.5%,
 which the floorplan check passes. ``signoff run --early`` passes on the
-placed database. The clock stage gave the following figures against R20's,
+placed database. The sign-off command's equiv, rtl, structure and
+crossings checks, pointed at R24's clock-stage database in place of the
+final one, pass there (the RTL comparison 7 of 7 items), and gatesim
+passes on the synthesized netlist. The clock stage gave the following figures against R20's,
 all on the TT estimate with default data activity.
 
 =============================  =========  =========

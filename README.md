@@ -156,7 +156,9 @@ every measure are recorded in runs/r20_power_recovery.rst. What is done:
   19.2 to 7.6 mW and the stage's hold buffers from 9,238 to 5,084 on
   release 1.0's placement (trials R21 and R23).
 - P3 gates the lane queue per 32-bit column of each entry (136 gates); the
-  locked testbench, coverage and mutants pass on the changed RTL, and the
+  locked testbench, coverage and mutants pass on the changed RTL, the
+  sign-off command's RTL comparison, equivalence, structure and crossings
+  checks pass on R24's clock-stage netlist, and the
   lane region clocks 981.5 flops a cycle instead of 4,659.1. With P1 to P3
   the clock-stage estimate of the standard cells fell from 130.5 to
   99.7 mW at default data activity (run R24).
