@@ -191,7 +191,9 @@ a placement region for the global placer. The placement stage stopped in
 repair_design with ``[CRITICAL RSZ-2008] buffering pin _76058_/Y: wire step
 options empty``, on the inverter after ``read_valid2``, the load enable of
 the lane registers. Taking the region away after the global placement did
-not change that, so the trial gave no placement to judge. A second trial
+not change that, nor did leaving the repeaters out of the region (3,072
+cells held), so the trial gave no placement to judge. The crash follows
+the global placement that the region gives, not the region itself. A second trial
 (R26) let the global placer fill the turn channel to 75% instead of 60%:
 1,081 of the first-level multiplexer loads still lay east of the column,
 so the channel's density is not what pushes them out.
