@@ -161,8 +161,9 @@ activity. Before the leaf balance the read region spread from 230.8 to
 324.4 ps: one of its level-three nets (``clkbuf_3_7_0_clk_read``) spans
 x 57 to 261 um to reach gearbox flops in the lane band of the lower leg,
 and its leaf stage takes 112 ps. The column flops reach 322 ps behind an
-ICGx1 of 42 ps. The insertion estimate is therefore over the 340 ps target
-before any routing.
+ICGx1 of 42 ps. After the leaf balance and the repairs the estimate is
+332.0 ps, 8 ps under the 340 ps target, while R21's tree came out 25 to
+53 ps later on global-route parasitics than on the estimate.
 
 The global route did not converge. The overflow lay over the east column of
 turn macros (x 120 to 160 um, over its whole height), almost all of it

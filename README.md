@@ -158,8 +158,8 @@ every measure are recorded in runs/r20_power_recovery.rst. What is done:
 - P3 gates the lane queue per 32-bit column of each entry (136 gates); the
   locked testbench, coverage and mutants pass on the changed RTL, the
   sign-off command's RTL comparison, equivalence, structure and crossings
-  checks pass on R24's clock-stage netlist, and the
-  lane region clocks 981.5 flops a cycle instead of 4,659.1. With P1 to P3
+  checks pass on R24's clock-stage netlist, and the lane region clocks
+  981.5 flops a cycle instead of 4,659.1. With P1 to P3
   the clock-stage estimate of the standard cells fell from 130.5 to
   99.7 mW at default data activity (run R24).
 - The sign-off configuration holds the power targets as goals, and the own
@@ -184,9 +184,10 @@ that column up to three times, and the horizontal overflow over it (x 120
 to 160 um) grew over the congestion iterations.
 So no layout of the head of main exists beyond the clock stage, and every
 check that reads the final layout is listed in signoff/pending with that
-reason. The clock insertion is also over its target on the R24 estimate,
-through the read region's far branch and the column gate stage. Both are
-the next work. The power figures of R21 to R24 are placement estimates with
+reason. The clock insertion is likely to miss its target once routed:
+R24's estimate is 332.0 ps, and the global route of R21's tree came out 25
+to 53 ps later than its estimate. The read region's far branch and the
+column gate stage set it. Both are the next work. The power figures of R21 to R24 are placement estimates with
 default data activity; only the sign-off command's power check on a routed
 layout counts for the targets.
 
