@@ -1,10 +1,10 @@
 .. ============================================================================
 .. r20_power_recovery.rst
-.. Power recovery runs R20 to R26 of release 1.1
+.. Power recovery runs R20 to R27 of release 1.1
 .. ============================================================================
 
 =========================
-R20 to R26 Power Recovery
+R20 to R27 Power Recovery
 =========================
 
 1. Runs
@@ -198,6 +198,13 @@ the global placement that the region gives, not the region itself. A second tria
 (R26) let the global placer fill the turn channel to 75% instead of 60%:
 1,081 of the first-level multiplexer loads still lay east of the column,
 so the channel's density is not what pushes them out.
+
+A clock-stage trial on R24's placement (R27) gave the column gates the
+regional gates' ICGx5 and the upper levels BUFx16f. The lane region's
+latest flop came 7 ps earlier (313.5 ps before the leaf balance), but the
+read region still reached 326.7 ps through its far branch, and the stage
+ended at 329.1 ps against R24's 332.0 ps. The read region's far flops,
+not the column gates, set the insertion.
 
 6. Not Run or Open
 ==================

@@ -13,7 +13,7 @@ runs/r16_closure.rst for R16, runs/r17_closure.rst for R17 and the
 ECO trials E17 on the R16 database, and runs/r18_closure.rst for R18 and
 the ECO trials E18 and E19 on the R17 database, and runs/r19_closure.rst for
 R19 and the clock balance trial R19c on its routed database, and
-runs/r20_power_recovery.rst for R20 to R26 and their power estimates. Slack is at
+runs/r20_power_recovery.rst for R20 to R27 and their power estimates. Slack is at
 SS with 5% OCV and the clock uncertainties; before the clock tree it rests
 on ideal clocks and placement wire estimates. Hold, overflow and DRC are blank where the stage was not
 reached.
@@ -72,4 +72,6 @@ R25    lane multiplexers held in    failed      -            -            -     
        the channel (trial on R24)
 R26    turn channel filled to 75%   placement   -            -            -       -            -      -
        (trial on R24)
+R27    ICGx5 column gates, BUFx16f  clock tree  -            -            -       -            -      -
+       upper levels (trial on R24)
 =====  ===========================  ==========  ===========  ===========  ======  ===========  =====  ===========
