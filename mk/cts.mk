@@ -9,7 +9,7 @@ cts: $(BUILD)/4_cts.odb
 
 $(BUILD)/4_cts.stamp: $(BUILD)/3_place.odb FORCE
 	$(call stamp,$< $(BUILD)/3_place.sdc $(COMMON) flow/$(BLOCK)/clock.tcl flow/$(BLOCK)/clock_edit.tcl flow/scripts/cts.tcl \
-		flow/scripts/shift_hold.tcl flow/lib/scan.tcl flow/lib/scan_leaf.tcl constraints/$(BLOCK)_func.sdc constraints/$(BLOCK)_shift.sdc,$(OPENROAD))
+		flow/scripts/shift_hold.tcl constraints/$(BLOCK)_func.sdc constraints/$(BLOCK)_shift.sdc,$(OPENROAD))
 
 # The shift-mode hold repair runs in a session of its own on the tree.
 $(BUILD)/4_cts.odb: $(BUILD)/4_cts.stamp

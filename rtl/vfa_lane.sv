@@ -7,7 +7,6 @@ module vfa_lane
   import vfa_pkg::*;
 (
   input  logic                 clk,
-  input  logic                 scan_en,
   input  logic                 reset,
   input  logic                 clear,
 
@@ -60,40 +59,11 @@ module vfa_lane
     end
   end
 
-  // Each entry is clocked only in the cycle that writes it, through one gate
-  // for every 32-bit column. A gate for the whole entry would drive a tree
-  // over the whole lane region and add levels to the lane's clock.
-  localparam int GATE_BITS    = 32;
-  localparam int GATE_COLUMNS = (STEP_BITS + GATE_BITS - 1) / GATE_BITS;
-
-  logic [STEP_BITS-1:0] step_word;
-
-  assign step_word = {push_row, push_block, push_lane1, push_lane0};
-
-  for (genvar k = 0; k < QUEUE_DEPTH; k++) begin : g_entry
-    logic load;
-
-    assign load = push && (write_index_q == 3'(k));
-
-    for (genvar c = 0; c < GATE_COLUMNS; c++) begin : g_column
-      localparam int LOW   = GATE_BITS * c;
-      localparam int WIDTH = (STEP_BITS - LOW < GATE_BITS) ? STEP_BITS - LOW : GATE_BITS;
-
-      logic             column_clk;
-      logic [WIDTH-1:0] bits_q;
-
-      vfa_clock_gate u_cg_column (
-        .clk       (clk),
-        .enable    (load),
-        .scan_en   (scan_en),
-        .gated_clk (column_clk)
-      );
-
-      always_ff @(posedge column_clk) begin
-        bits_q <= step_word[LOW +: WIDTH];
+  always_ff @(posedge clk) begin
+    for (int k = 0; k < QUEUE_DEPTH; k++) begin
+      if (push && (write_index_q == 3'(k))) begin
+        entry_q[STEP_BITS*k +: STEP_BITS] <= {push_row, push_block, push_lane1, push_lane0};
       end
-
-      assign entry_q[STEP_BITS*k + LOW +: WIDTH] = bits_q;
     end
   end
 

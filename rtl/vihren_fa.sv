@@ -1018,7 +1018,6 @@ module vihren_fa
 
   vfa_lane u_lane (
     .clk        (clk_lane),
-    .scan_en    (scan_en),
     .reset      (core_reset),
     .clear      (datapath_clear_q),
     .push       (push),

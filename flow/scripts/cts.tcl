@@ -4,8 +4,6 @@
 # ============================================================================
 
 source flow/lib/openroad.tcl
-source flow/lib/scan.tcl
-source flow/lib/scan_leaf.tcl
 load_stage $build/3_place.odb $sdc_func
 
 # ----------------------------------------------------------------------------
@@ -24,21 +22,14 @@ foreach inst [concat $trunk_cells [dict values $gate_insts] [dict values $enable
 # after repair, since repair stops on clock nets that carry them.
 set_wire_rc -clock -layer M5
 estimate_parasitics -placement
-# Leaves of up to 20 flops within 40 um, driven by BUFx6f, with BUFx12f on
-# the upper levels. The lane queue's column gates are clustered alike. Release 1.0 used 10 flops within 20 um, for which the
-# tree builder took BUFx16f at every level: 1,452 leaf buffers drew 19.8 mW
-# of the 64.1 mW of the standard cells. The small clusters had been chosen
-# because the hold repair stopped at its buffer limit (RSZ-0060) with the
-# default ones; the scan chains are now stitched by leaf, which removes most
-# of those hold buffers.
+# Small leaf clusters cost about 30 ps of skew against the default, but with
+# the default the hold repair below stopped at the buffer limit (RSZ-0060).
 # The tree builder moves branch points off the macros by default, which put
 # every upper level of the region trees into the corner-turn channel and left
 # leaf wires of up to 125 um. Without it, the buffers that land on a macro
 # are legalised to its edge.
 set tree_options [list -buf_list $clock_buffers -root_buf $clock_root_buffer -sink_clustering_enable \
-    -sink_clustering_size 20 -sink_clustering_max_diameter 40 -sink_clustering_buffer $leaf_buffer \
-    -tree_buf $tree_buffer -macro_clustering_size 20 -macro_clustering_max_diameter 40 \
-    -apply_ndr none -no_obstruction_aware]
+    -sink_clustering_size 10 -sink_clustering_max_diameter 20 -apply_ndr none -no_obstruction_aware]
 clock_tree_synthesis -clk_nets $clock_tree_nets {*}$tree_options
 hang_macro_clocks
 detailed_placement
@@ -48,27 +39,34 @@ read_constraints $sdc_func
 estimate_parasitics -placement
 
 # ----------------------------------------------------------------------------
-# Branch balance
+# Branch balance and macro lead
 # ----------------------------------------------------------------------------
-# The macros' hold is met by hold buffers on their inputs (specification
-# section 7). Release 1.0 also padded the turn region once for a macro
-# clock lead, which made it the latest region, and on global-route
-# parasitics its slowest leaves were another 53 ps later (trial R22).
+# The lead is judged once the branches are balanced, since the FIFO write
+# data hangs on the padded host branch. A region padded for its lead then
+# sets the target of a second balance. The target is the 45 ps lead at FF
+# with 5 ps to spare for routing. One pad a region keeps the clk_core
+# insertion about 25 ps inside its 350 ps.
 balance_branches
 detailed_placement
 estimate_parasitics -placement
+if {[lead_macro_clocks 50.0 1]} {
+    detailed_placement
+    estimate_parasitics -placement
+    balance_branches
+    detailed_placement
+    estimate_parasitics -placement
+}
 
 # ----------------------------------------------------------------------------
 # Port and leaf balance
 # ----------------------------------------------------------------------------
-# The leaves are brought within 20 ps of the latest clk_core flop at SS, which
-# leaves room for routing against the 70 ps skew target. Release 1.0 used
-# 30 ps and extracted to 70.8 ps at SS and 78.5 ps at FF.
+# The leaves are brought within 30 ps of the latest clk_core flop at SS, which
+# leaves room for routing against the 80 ps skew limit.
 report_clock_figures
 split_upper_nets 50.0 30.0
 estimate_parasitics -placement
 balance_ports
-balance_leaves 20.0
+balance_leaves 30.0
 detailed_placement
 estimate_parasitics -placement
 report_clock_figures
@@ -80,12 +78,6 @@ report_clock_figures
 # gates in the same session. With scan_en held at 1 the ICGs pass no edge in
 # OpenSTA and shift-mode hold would go unrepaired.
 unset_case_analysis [get_ports $scan_enable_port]
-
-# Chain neighbours on one leaf meet hold with QN straight to SI. On release
-# 1.0's placement this took the hold buffers of the stage from 9,238 to 5,248
-# (trial R21).
-scan_restitch $scan_chains
-estimate_parasitics -placement
 report_checks -path_delay min -scenes ff -format full_clock_expanded -digits 1
 set macro_feeders [macro_feeder_flops]
 clock_nets_dont_touch 1

@@ -432,24 +432,6 @@ foreach {region net} $gclk_nets {
 lappend clock_tree_nets [$free_net getName] [$host_free getName] [[[$block findBTerm clk_apb] getNet] getName]
 if {$host_far ne ""} { lappend clock_tree_nets [$host_far getName] }
 
-# Gates below a regional gate (the lane queue columns) are sinks of their
-# region's tree, which the tree builder takes apart as a macro tree, since
-# the gate's clock pin is no register clock. Each gate's own net gets a tree
-# of its own: driven by the gate alone, 32 flops spread over up to 61 um
-# gave clock-pin slews of up to 144 ps at TT.
-# The tree builder finds no net whose name holds brackets (CTS-0056), so
-# each gated net is renamed first.
-set nested_gates {}
-set region_gates [dict values $gate_insts]
-foreach inst [$block getInsts] {
-    if {![string match ICG* [[$inst getMaster] getName]] || $inst in $region_gates} continue
-    set gclk [[$inst findITerm GCLK] getNet]
-    $gclk rename clk_column_[llength $nested_gates]
-    lappend clock_tree_nets [$gclk getName]
-    lappend nested_gates $inst
-}
-puts "nested gates: [llength $nested_gates] below the regional gates"
-
 # ----------------------------------------------------------------------------
 # Branches
 # ----------------------------------------------------------------------------
@@ -463,13 +445,7 @@ proc branch_of {iterm roots} {
         foreach pin [$net getITerms] {
             if {[$pin isOutputSignal]} { set driver $pin }
         }
-        if {$driver eq ""} { return "" }
-        set master [[[$driver getInst] getMaster] getName]
-        if {[string match ICG* $master]} {
-            set net [[[$driver getInst] findITerm CLK] getNet]
-            continue
-        }
-        if {![regexp {^(BUF|INV)} $master]} { return "" }
+        if {$driver eq "" || ![regexp {^(BUF|INV)} [[[$driver getInst] getMaster] getName]]} { return "" }
         set net [[lindex [buffer_pins [$driver getInst]] 0] getNet]
     }
     return ""
@@ -510,45 +486,35 @@ if {$host_far ne ""} { dict lappend clock_branches clk_host [$host_far getName] 
 # small buffers between its driver and its root net. The pad delay is taken
 # from the first round and refined over two more.
 
-# The latest middle among the branches of more than one flop sets each
-# tree's target, so that an enable flop padded past it cannot raise it.
-# Pads are added in rounds, never more than the gap allows, since none is
-# taken out again, and never past the tree's latest flop: a region whose
-# spread is wide already holds that flop, and a pad at its root would move
-# the insertion (the read region in trial R21, 33 ps). The first round takes
-# 40 ps a pad, more than a pad gives.
-proc branch_spans {} {
-    set spans {}
+proc branch_middles {} {
+    set middles {}
     dict for {branch times} [branch_latencies] {
-        dict set spans $branch [list [tcl::mathfunc::min {*}$times] [tcl::mathfunc::max {*}$times] [llength $times]]
+        set low  [tcl::mathfunc::min {*}$times]
+        set high [tcl::mathfunc::max {*}$times]
+        dict set middles $branch [expr {($low + $high) / 2}]
     }
-    return $spans
+    return $middles
 }
 
+# The latest branch of each tree sets the target. Pads are added in rounds,
+# never more than the gap allows, since none is taken out again.
 proc balance_branches {} {
-    set spans [branch_spans]
+    set middles [branch_middles]
+    set targets {}
     set delays {}
     dict for {tree branches} $::clock_branches {
-        foreach branch $branches { dict set delays $branch 40.0 }
+        dict set targets $tree [tcl::mathfunc::max {*}[lmap branch $branches { dict get $middles $branch }]]
+        foreach branch $branches { dict set delays $branch 30.0 }
     }
     for {set round 1} {$round <= 4} {incr round} {
         set added {}
         dict for {tree branches} $::clock_branches {
-            set middles {}
-            set target ""
-            set latest ""
+            set target [dict get $targets $tree]
             foreach branch $branches {
-                lassign [dict get $spans $branch] low high count
-                dict set middles $branch [expr {($low + $high) / 2}]
-                if {$count > 1 && ($target eq "" || [dict get $middles $branch] > $target)} { set target [dict get $middles $branch] }
-                if {$latest eq "" || $high > $latest} { set latest $high }
-            }
-            foreach branch $branches {
-                lassign [dict get $spans $branch] low high
-                set gap [expr {min($target - [dict get $middles $branch], $latest - $high)}]
+                set gap [expr {$target - [dict get $middles $branch]}]
                 set count [expr {int(floor($gap / [dict get $delays $branch]))}]
-                puts [format "balance round %d %-22s middle %6.1f ps, latest %6.1f ps, target %6.1f ps, %d pads" \
-                    $round $branch [dict get $middles $branch] $high $target [expr {max(0, $count)}]]
+                puts [format "balance round %d %-22s middle %6.1f ps, target %6.1f ps, %d pads" \
+                    $round $branch [dict get $middles $branch] $target [expr {max(0, $count)}]]
                 if {$count > 0} {
                     pad_branch $branch $count
                     dict set added $branch [list $count [dict get $middles $branch]]
@@ -556,11 +522,10 @@ proc balance_branches {} {
             }
         }
         if {![dict size $added]} break
-        {*}$::refresh_parasitics
-        set spans [branch_spans]
+        estimate_parasitics -placement
+        set middles [branch_middles]
         dict for {branch entry} $added {
-            lassign [dict get $spans $branch] low high
-            set delay [expr {(($low + $high) / 2 - [lindex $entry 1]) / [lindex $entry 0]}]
+            set delay [expr {([dict get $middles $branch] - [lindex $entry 1]) / [lindex $entry 0]}]
             dict set delays $branch [expr {max(5.0, $delay)}]
         }
     }
@@ -683,6 +648,53 @@ proc macro_leads {} {
     }
     return $leads
 }
+
+# A region whose macro lead falls short gets pads between its gate output,
+# where the macro branch leaves, and its tree. The branch balance that follows
+# pads the other regions to match. Each BUFx2 pad adds about 11 ps at FF.
+# Only a region whose earliest feeder hangs on its own tree is padded, and
+# one whose lead does not follow its pads is left alone after the first
+# round. A region takes at most the given number of pads, since every other
+# region is padded to match and each pad adds about 22 ps at SS.
+proc lead_macro_clocks {target limit} {
+    set before {}
+    set total 0
+    set given {}
+    for {set round 1} {$round <= 3} {incr round} {
+        set added 0
+        dict for {region found} [macro_leads] {
+            lassign $found lead branch
+            if {$lead eq "" || $lead >= $target} continue
+            if {$branch ne [[dict get $::gclk_nets $region] getName]} {
+                puts [format "macro lead round %d %-6s %.1f ps at ff, earliest feeder on %s, not padded" $round $region $lead $branch]
+                continue
+            }
+            if {[dict exists $before $region] && $lead - [dict get $before $region] < 5.0} {
+                puts [format "macro lead round %d %-6s %.1f ps at ff does not follow the pads" $round $region $lead]
+                continue
+            }
+            dict set before $region $lead
+            set count [expr {int(ceil(($target - $lead) / 11.0))}]
+            set count [expr {min($count, $limit - ([dict exists $given $region] ? [dict get $given $region] : 0))}]
+            if {$count <= 0} continue
+            dict incr given $region $count
+            puts [format "macro lead round %d %-6s %.1f ps at ff, target %.1f ps, %d pads" $round $region $lead $target $count]
+            set net [dict get $::gclk_nets $region]
+            set loads {}
+            foreach iterm [$net getITerms] {
+                if {[$iterm isOutputSignal] || [[$iterm getInst] getName] eq "clk_${region}_macro_root"} continue
+                lappend loads $iterm
+            }
+            move_loads $loads [pad_chain $net [inst_centre [dict get $::gate_insts $region]] $count $::pad_buffer]
+            incr added
+            incr total $count
+        }
+        if {!$added} break
+        estimate_parasitics -placement
+    }
+    return $total
+}
+
 
 # Repair may have swapped a macro-pin flop to SLVT. It goes back to LVT.
 proc restore_feeder_flavour {flops} {

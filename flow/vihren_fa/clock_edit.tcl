@@ -12,10 +12,8 @@ set dbu   [$block getDbUnitsPerMicron]
 # The tree is built of SLVT buffers to keep the insertion within 350 ps
 # across regions that span up to 200 um. Their count is small against the
 # SLVT share.
-set clock_buffers     {BUFx4_ASAP7_75t_SL BUFx6f_ASAP7_75t_SL BUFx8_ASAP7_75t_SL BUFx12f_ASAP7_75t_SL BUFx16f_ASAP7_75t_SL}
+set clock_buffers     {BUFx4_ASAP7_75t_SL BUFx8_ASAP7_75t_SL BUFx12f_ASAP7_75t_SL BUFx16f_ASAP7_75t_SL}
 set clock_root_buffer BUFx16f_ASAP7_75t_SL
-set tree_buffer       BUFx12f_ASAP7_75t_SL
-set leaf_buffer       BUFx6f_ASAP7_75t_SL
 set trunk_buffer      BUFx16f_ASAP7_75t_SL
 set entry_buffer      BUFx16f_ASAP7_75t_SL
 set branch_buffer     BUFx4_ASAP7_75t_SL
