@@ -731,7 +731,9 @@ module vihren_fa
     end
   end
 
-  assign ofec_ready = ready_q;
+  // The reset clears ready_q only at the next edge, so it also gates the port
+  // from its asynchronous assertion.
+  assign ofec_ready = ready_q && !core_reset;
 
   // --------------------------------------------------------------------------
   // Writer and reader decisions
