@@ -37,7 +37,7 @@ module vfa_fifo_rd
   output logic                  level_ge1,
   output logic                  level_ge2,
   output logic                  level_ge3,
-  output logic                  level_at_start,
+  output logic [2:0]            level_at_start,
   input  logic                  snapshot_load,
   output logic [6:0]            snapshot
 );
@@ -104,7 +104,7 @@ module vfa_fifo_rd
   logic       ge1_q;
   logic       ge2_q;
   logic       ge3_q;
-  logic       at_start_q;
+  logic [2:0] at_start_q;
   logic [6:0] snapshot_q;
 
   assign level = write_seen_q - read_pointer_q;
@@ -115,13 +115,15 @@ module vfa_fifo_rd
       ge1_q      <= 1'b0;
       ge2_q      <= 1'b0;
       ge3_q      <= 1'b0;
-      at_start_q <= 1'b0;
+      at_start_q <= '0;
     end else if (update) begin
       level_q    <= level;
       ge1_q      <= level >= 7'd1;
       ge2_q      <= level >= 7'd2;
       ge3_q      <= level >= 7'd3;
-      at_start_q <= level >= {1'b0, start_level_q};
+      for (int k = 0; k < 3; k++) begin
+        at_start_q[k] <= level >= {1'b0, start_level_q} + 7'(k);
+      end
     end
   end
 

@@ -26,7 +26,7 @@ module vfa_gearbox
   input  logic                        level_ge1,
   input  logic                        level_ge2,
   input  logic                        level_ge3,
-  input  logic                        level_at_start,
+  input  logic [2:0]                  level_at_start,
   input  logic [1:0]                  read_toggle,
 
   // Entry from the FIFO read side
@@ -48,6 +48,7 @@ module vfa_gearbox
 
   // Status
   output logic                        lead_at_max,
+  output logic                        start_level_met,
   output logic                        underflow_start,
   output logic                        underflow_active
 );
@@ -113,10 +114,20 @@ module vfa_gearbox
   logic       episode_q;
   logic [1:0] write_toggle_q;
 
+  logic       start_met;
   logic       in_episode;
   logic [7:0] lead_next;
 
-  assign in_episode = (episode_q || take_error) && !level_at_start;
+  // Reads of this cycle and the last are not yet in the level flags.
+  always_comb begin
+    case ({take_pending, take_fifo})
+      2'b00:   start_met = level_at_start[0];
+      2'b11:   start_met = level_at_start[2];
+      default: start_met = level_at_start[1];
+    endcase
+  end
+
+  assign in_episode = (episode_q || take_error) && !start_met;
   assign lead_next  = lead_q + 8'(issue) - 8'(step);
 
   always_ff @(posedge clk) begin
@@ -206,7 +217,6 @@ module vfa_gearbox
 
   assign bank_free = write_toggle_q[wait_bank] == read_toggle[wait_bank];
 
-  // Reads of this cycle and the last are not yet in the level.
   always_comb begin
     case ({take_pending, take_fifo})
       2'b00:   fifo_ok = level_ge1;
@@ -218,7 +228,7 @@ module vfa_gearbox
   assign use_fifo  = need_entry && fifo_ok && !fifo_hold && !in_episode;
   assign use_error = need_entry && !use_fifo && (in_episode || (ready && deadline_ok));
 
-  assign go = run && (started_q || level_at_start) && lead_ok && bank_free &&
+  assign go = run && (started_q || level_at_start[0]) && lead_ok && bank_free &&
               (!need_entry || use_fifo || use_error);
 
   assign issue_next      = go;
@@ -397,6 +407,7 @@ module vfa_gearbox
   assign multiframe3      = multiframe3_q;
   assign payload3         = payload3_q;
   assign lead_at_max      = lead_le116_q && !lead_le115_q;
+  assign start_level_met  = start_met;
   assign underflow_start  = issue && take_error && !episode_q;
   assign underflow_active = episode_q;
 

@@ -112,7 +112,7 @@ module vihren_fa
   logic                        level_ge1;
   logic                        level_ge2;
   logic                        level_ge3;
-  logic                        level_at_start;
+  logic [2:0]                  level_at_start;
   logic [6:0]                  snapshot;
 
   // Gearbox
@@ -132,6 +132,7 @@ module vihren_fa
   logic [WORD_SLICES-1:0]      multiframe3;
   logic [WORD_SLICES-1:0]      payload3;
   logic                        lead_at_max;
+  logic                        start_level_met;
   logic                        underflow_start;
   logic                        underflow_active;
 
@@ -710,7 +711,7 @@ module vihren_fa
   assign queue_empty  = (queue_count == 4'd0) || ((queue_count == 4'd1) && claim_q);
   assign underrun_now = accept_q && run && line_core_now && queue_empty;
   assign claim_next   = accept_q && run && line_core_now && !queue_empty;
-  assign ready_rise   = row_written && lead_at_max && level_at_start;
+  assign ready_rise   = row_written && lead_at_max && start_level_met;
   assign ready_next   = run && line_core_now && !underrun_now && (ready_q || ready_rise);
 
   assign datapath_clear_next = line_fall || underrun_now;
@@ -940,6 +941,7 @@ module vihren_fa
     .multiframe3      (multiframe3),
     .payload3         (payload3),
     .lead_at_max      (lead_at_max),
+    .start_level_met  (start_level_met),
     .underflow_start  (underflow_start),
     .underflow_active (underflow_active)
   );
