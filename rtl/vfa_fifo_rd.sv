@@ -38,6 +38,7 @@ module vfa_fifo_rd
   output logic                  level_ge2,
   output logic                  level_ge3,
   output logic [2:0]            level_at_start,
+  output logic                  level_at_first,
   input  logic                  snapshot_load,
   output logic [6:0]            snapshot
 );
@@ -105,6 +106,7 @@ module vfa_fifo_rd
   logic       ge2_q;
   logic       ge3_q;
   logic [2:0] at_start_q;
+  logic       at_first_q;
   logic [6:0] snapshot_q;
 
   assign level = write_seen_q - read_pointer_q;
@@ -116,6 +118,7 @@ module vfa_fifo_rd
       ge2_q      <= 1'b0;
       ge3_q      <= 1'b0;
       at_start_q <= '0;
+      at_first_q <= 1'b0;
     end else if (update) begin
       level_q    <= level;
       ge1_q      <= level >= 7'd1;
@@ -124,6 +127,7 @@ module vfa_fifo_rd
       for (int k = 0; k < 3; k++) begin
         at_start_q[k] <= level >= {1'b0, start_level_q} + 7'(k);
       end
+      at_first_q <= level >= {1'b0, start_level_q} + 7'(FIRST_WORD_MARGIN);
     end
   end
 
@@ -139,6 +143,7 @@ module vfa_fifo_rd
   assign level_ge2      = ge2_q;
   assign level_ge3      = ge3_q;
   assign level_at_start = at_start_q;
+  assign level_at_first = at_first_q;
   assign snapshot       = snapshot_q;
 
   // --------------------------------------------------------------------------

@@ -27,6 +27,7 @@ module vfa_gearbox
   input  logic                        level_ge2,
   input  logic                        level_ge3,
   input  logic [2:0]                  level_at_start,
+  input  logic                        level_at_first,
   input  logic [1:0]                  read_toggle,
 
   // Entry from the FIFO read side
@@ -228,7 +229,7 @@ module vfa_gearbox
   assign use_fifo  = need_entry && fifo_ok && !fifo_hold && !in_episode;
   assign use_error = need_entry && !use_fifo && (in_episode || (ready && deadline_ok));
 
-  assign go = run && (started_q || level_at_start[0]) && lead_ok && bank_free &&
+  assign go = run && (started_q || level_at_first) && lead_ok && bank_free &&
               (!need_entry || use_fifo || use_error);
 
   assign issue_next      = go;

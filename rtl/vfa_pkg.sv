@@ -43,6 +43,10 @@ package vfa_pkg;
   localparam int START_LEVEL_MAX   = 40;
   localparam int HOST_TIMEOUT      = 16;
 
+  // The writer starts row 0 with this many entries above START_LEVEL, which
+  // shortens the wait of the first reads for ofec_ready.
+  localparam int FIRST_WORD_MARGIN = 8;
+
   // --------------------------------------------------------------------------
   // Register map
   // --------------------------------------------------------------------------

@@ -113,6 +113,7 @@ module vihren_fa
   logic                        level_ge2;
   logic                        level_ge3;
   logic [2:0]                  level_at_start;
+  logic                        level_at_first;
   logic [6:0]                  snapshot;
 
   // Gearbox
@@ -904,6 +905,7 @@ module vihren_fa
     .level_ge2          (level_ge2),
     .level_ge3          (level_ge3),
     .level_at_start     (level_at_start),
+    .level_at_first     (level_at_first),
     .snapshot_load      (snapshot_load_q),
     .snapshot           (snapshot)
   );
@@ -926,6 +928,7 @@ module vihren_fa
     .level_ge2        (level_ge2),
     .level_ge3        (level_ge3),
     .level_at_start   (level_at_start),
+    .level_at_first   (level_at_first),
     .read_toggle      (read_toggle),
     .entry            (entry),
     .valid1           (valid1),
