@@ -30,6 +30,7 @@ module vfa_apb
   // Event handshakes: overflow, underflow, underrun, line down
   input  logic [3:0]   event_request,
   output logic [3:0]   event_ack,
+  input  logic [2:0][15:0] event_count,
 
   // Control and configuration towards the core and host
   output logic         ctrl_enable,
@@ -207,15 +208,16 @@ module vfa_apb
     end
   end
 
-  // Counters: a write clears, then an event of the same cycle counts.
+  // Counters: a write clears, then the events of the same cycle count. The
+  // count of a request is held still until its acknowledge returns.
   always_ff @(posedge clk) begin
     for (int i = 0; i < 3; i++) begin
       if (reset) begin
         counter_q[i] <= '0;
       end else if (write && hit_counter[i]) begin
-        counter_q[i] <= 16'(event_pulse[i]);
-      end else if (event_pulse[i] && (counter_q[i] != 16'hFFFF)) begin
-        counter_q[i] <= counter_q[i] + 16'd1;
+        counter_q[i] <= event_pulse[i] ? event_count[i] : '0;
+      end else if (event_pulse[i]) begin
+        counter_q[i] <= count_add(counter_q[i], event_count[i]);
       end
     end
   end

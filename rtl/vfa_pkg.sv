@@ -130,4 +130,10 @@ package vfa_pkg;
     return value;
   endfunction
 
+  function automatic logic [15:0] count_add(input logic [15:0] count, input logic [15:0] add);
+    logic [16:0] sum;
+    sum = {1'b0, count} + {1'b0, add};
+    return sum[16] ? 16'hFFFF : sum[15:0];
+  endfunction
+
 endpackage

@@ -87,6 +87,7 @@ module vihren_fa
   logic                        ctrl_enable;
   logic [3:0]                  event_request;
   logic [3:0]                  event_ack;
+  logic [2:0][15:0]            event_count;
   logic                        config_core_request;
   logic [133:0]                config_core_data;
   logic                        config_host_request;
@@ -397,23 +398,39 @@ module vihren_fa
   // --------------------------------------------------------------------------
   // Overflow event handshake
   // --------------------------------------------------------------------------
-  logic overflow_request_q;
-  logic overflow_pending_q;
-  logic overflow_send;
+  // Episodes that start while a handshake is open are counted here, and
+  // their number crosses with the next request. The count is held still
+  // until the next send and needs no reset, because clk_apb reads it only
+  // on a synchronised request.
+  logic        overflow_request_q;
+  logic [15:0] overflow_waiting_q;
+  logic [15:0] overflow_count_q;
+  logic        overflow_send;
 
-  assign overflow_send = !overflow_request_q && !overflow_ack_host && (overflow_pending_q || overflow_start);
+  assign overflow_send = !overflow_request_q && !overflow_ack_host && ((overflow_waiting_q != '0) || overflow_start);
 
   always_ff @(posedge clk_host) begin
     if (host_reset) begin
       overflow_request_q <= 1'b0;
-      overflow_pending_q <= 1'b0;
+      overflow_waiting_q <= '0;
     end else begin
       if (overflow_send) begin
         overflow_request_q <= 1'b1;
       end else if (overflow_ack_host) begin
         overflow_request_q <= 1'b0;
       end
-      overflow_pending_q <= !overflow_send && (overflow_pending_q || overflow_start);
+
+      if (overflow_send) begin
+        overflow_waiting_q <= '0;
+      end else if (overflow_start) begin
+        overflow_waiting_q <= count_add(overflow_waiting_q, 16'd1);
+      end
+    end
+  end
+
+  always_ff @(posedge clk_host) begin
+    if (overflow_send) begin
+      overflow_count_q <= count_add(overflow_waiting_q, 16'(overflow_start));
     end
   end
 
@@ -761,28 +778,54 @@ module vihren_fa
   // --------------------------------------------------------------------------
   // Event handshakes: underflow, underrun, line down
   // --------------------------------------------------------------------------
-  logic [2:0] core_event;
-  logic [2:0] core_event_request_q;
-  logic [2:0] core_event_pending_q;
-  logic [2:0] core_event_send;
+  // Underflows and underruns are counted while a handshake is open, as the
+  // overflows are in clk_host. A line-down has no counter and only sets its
+  // bit, so one pending flop serves it.
+  logic [2:0]       core_event;
+  logic [2:0]       core_event_request_q;
+  logic [2:0]       core_event_due;
+  logic [2:0]       core_event_send;
+  logic [1:0][15:0] core_event_waiting_q;
+  logic [1:0][15:0] core_event_count_q;
+  logic             line_down_pending_q;
 
   assign core_event[IRQ_UNDERFLOW - 1] = underflow_start;
   assign core_event[IRQ_UNDERRUN - 1]  = underrun_now;
   assign core_event[IRQ_LINE_DOWN - 1] = line_fall && ready_q;
 
-  assign core_event_send = ~core_event_request_q & ~event_ack_core & (core_event_pending_q | core_event);
+  assign core_event_due[0] = (core_event_waiting_q[0] != '0) || core_event[0];
+  assign core_event_due[1] = (core_event_waiting_q[1] != '0) || core_event[1];
+  assign core_event_due[2] = line_down_pending_q || core_event[2];
+  assign core_event_send   = ~core_event_request_q & ~event_ack_core & core_event_due;
 
   always_ff @(posedge clk_core) begin
     if (core_reset) begin
       core_event_request_q <= '0;
-      core_event_pending_q <= '0;
+      core_event_waiting_q <= '0;
+      line_down_pending_q  <= 1'b0;
     end else begin
       core_event_request_q <= core_event_send | (core_event_request_q & ~event_ack_core);
-      core_event_pending_q <= ~core_event_send & (core_event_pending_q | core_event);
+      for (int k = 0; k < 2; k++) begin
+        if (core_event_send[k]) begin
+          core_event_waiting_q[k] <= '0;
+        end else if (core_event[k]) begin
+          core_event_waiting_q[k] <= count_add(core_event_waiting_q[k], 16'd1);
+        end
+      end
+      line_down_pending_q <= !core_event_send[2] && (line_down_pending_q || core_event[2]);
+    end
+  end
+
+  always_ff @(posedge clk_core) begin
+    for (int k = 0; k < 2; k++) begin
+      if (core_event_send[k]) begin
+        core_event_count_q[k] <= count_add(core_event_waiting_q[k], 16'(core_event[k]));
+      end
     end
   end
 
   assign event_request = {core_event_request_q, overflow_request_q};
+  assign event_count   = {core_event_count_q, overflow_count_q};
 
   // --------------------------------------------------------------------------
   // Regional gates
@@ -1059,6 +1102,7 @@ module vihren_fa
     .overflow_active     (overflow_active),
     .event_request       (event_request),
     .event_ack           (event_ack),
+    .event_count         (event_count),
     .ctrl_enable         (ctrl_enable),
     .config_core_request (config_core_request),
     .config_core_ack     (config_ack_q),
