@@ -100,11 +100,16 @@ their plusargs.
        16.2 and 13.8 ps in R13.
    * - R8
      - The FIFO swing is about 15 entries over a multiframe, not 8 over a
-       row, so START_LEVEL above 43 overflows near row 38.
+       row. With the writer's stall at each row end and the synchroniser
+       delay on top, START_LEVEL 30 and above overflows in the first
+       multiframe.
      - minor
-     - Swing stated in specification section 3.9. START_LEVEL is limited to
-       40.
-     - levels read in ``test=stalls`` and ``test=host_loss``
+     - Swing stated in specification section 3.9, with the row-end stall of
+       the writer and the synchroniser delay. START_LEVEL is limited to 24,
+       since the write side peaks 31 to 34 entries above it.
+     - levels read in ``test=stalls`` and ``test=host_loss``. The START_LEVEL
+       sweep of the latency bench, and START_LEVEL at its limit for two
+       multiframes with both request patterns in the testbench.
    * - R9
      - Floorplan coordinates ignore the 33.25 um macro width and put the
        right column inside the lane 0 strip.
@@ -176,9 +181,10 @@ specification and given a test.
 3. Power Release Review
 =======================
 
-The power plan of release 1.1 (specification section 9) and its RTL and
-clock changes were reviewed before their first run, by working concrete
-cases through them. The findings are listed in the following table.
+The power plan (specification section 9) and its RTL and clock changes were
+reviewed before their first run, by working concrete cases through them.
+Those changes were tried at commit ``bc6328b`` and are not in the design.
+The findings are listed in the following table.
 
 .. list-table::
    :header-rows: 1

@@ -186,8 +186,9 @@ and is held still until it is acknowledged.
 A write therefore reaches the destination within 8 cycles of the slower of
 clk_apb and the destination clock, whether or not a copy is in flight. A
 multiframe word takes the OH values held at the start of its row, so a row
-never carries a mix of old and new words. A START_LEVEL write above 40 stores
-40, and a write of 0 stores 1.
+never carries a mix of old and new words. A START_LEVEL write above 24 stores
+24, and a write of 0 stores 1. Above 24 the FIFO can overflow at the nominal
+rates (specification section 3.9).
 
 2.5 Level snapshot
 ------------------

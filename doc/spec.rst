@@ -255,11 +255,38 @@ offset would otherwise never decay.
 ------------------------
 
 The FIFO holds 64 entries. The host delivers 100 entries per 128-cycle row on
-average. Rows 0 to 38 take 99.6 entries and rows 39 to 63 take 100.6, so the
-level rises by about 15 entries over rows 0 to 38 and falls back over the rest
-of the multiframe, with about 2.5 entries more within a row. START_LEVEL is 24
-after reset and at most 40, so that the peak stays below 64 with the
-synchroniser delay.
+average, and ``ofec_ready`` rises with START_LEVEL entries in the FIFO. From
+then on the level rises above START_LEVEL by the terms in the following table.
+
+=====================  =======  ==============================================
+Term                   Entries  Cause
+=====================  =======  ==============================================
+multiframe rise        15.6     Rows 0 to 38 take 99.6 entries and rows 39 to
+                                63 take 100.6, so the level rises over rows 0
+                                to 38 and falls back over the rest.
+row-end stall          9        The writer reaches word 0 of row r + 2 while
+                                the reader is on steps 100 to 107 of row r,
+                                and the free flag of section 3.3 holds it
+                                until the last read of row r. The lead falls
+                                from 116 to about 107 and recovers over about
+                                50 cycles.
+swing within a row     2.5      Entries arrive evenly, while words are taken
+                                108 in 128 cycles around the overhead slots.
+synchroniser delay     5        The write side sees each read through the
+                                Gray read pointer, its two-flop synchroniser
+                                and the level register.
+total                  32
+=====================  =======  ==============================================
+
+The START_LEVEL sweep of the latency bench (section 3.11) ran two multiframes
+at the nominal rates with both request patterns. For START_LEVEL 20 to 29
+the write side peaked at START_LEVEL + 31 with the burst pattern and
+START_LEVEL + 34 with the spread one, which adds up to 2 entries to the
+table. START_LEVEL 30 and above overflowed with the spread pattern.
+START_LEVEL is 24 after reset and at most 24 (``START_LEVEL_MAX``), so the
+write side peaks at 58 entries and stays 5 entries below 63. At START_LEVEL
+1 the read side kept at least 2 entries after ``ofec_ready`` rose, so no
+stored START_LEVEL underflows at the nominal rates.
 
 3.10 Host clock loss
 --------------------

@@ -40,7 +40,7 @@ package vfa_pkg;
   // --------------------------------------------------------------------------
   localparam int FIFO_DEPTH        = 64;
   localparam int START_LEVEL_RESET = 24;
-  localparam int START_LEVEL_MAX   = 40;
+  localparam int START_LEVEL_MAX   = 24;
   localparam int HOST_TIMEOUT      = 16;
 
   // The writer starts row 0 with this many entries above START_LEVEL, which
