@@ -141,6 +141,11 @@ its IRQ_STATUS bit and counts at P(3). Each is one edge later when the first
 synchroniser flop misses the change. An underrun and a line-down event occur
 at the clk_core edge at which ``ofec_ready`` falls.
 
+Each event kind crosses in a four-phase handshake of its own. Events that
+occur while the handshake of their kind is open are counted in their own clock
+and cross together with the next request, so each one counts, at P(10) at the
+latest. The count that crosses saturates at 0xFFFF, as the counters do.
+
 2.2 STATUS
 ----------
 

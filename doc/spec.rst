@@ -202,11 +202,14 @@ and CTRL.ENABLE set. While the line is down, the FIFO is flushed, the host port
 drops every entry without counting it, the writer and reader are held at row 0,
 and ``ofec_ready`` is low.
 
-When the line comes up, the writer waits until the FIFO holds START_LEVEL
-entries, then writes row 0 onwards. Before ``ofec_ready`` rises, the writer
-waits on an empty FIFO instead of inserting error entries. ``ofec_ready``
-rises when row 0 is written, the lead is ``LEAD_MAX`` and the FIFO again holds
-START_LEVEL entries.
+When the line comes up, the writer waits until the FIFO holds START_LEVEL + 8
+entries (``FIRST_WORD_MARGIN``), then writes row 0 onwards. The 8 entries
+above START_LEVEL shorten the wait of the first reads for ``ofec_ready``
+(section 3.11). Before ``ofec_ready`` rises, the writer waits on an empty FIFO
+instead of inserting error entries. ``ofec_ready`` rises when row 0 is
+written, the lead is ``LEAD_MAX`` and the FIFO again holds START_LEVEL
+entries. Here and in section 3.7 the level is taken after the reads already
+issued, which the level flags of the read side reach only a cycle later.
 
 3.5 Requests
 ------------
@@ -770,17 +773,20 @@ flops) held its value in 94.7% of its cycles, because each of its eight
 entries is written once in eight pushes, and it carried 46% of all held
 flop-cycles. The corner-turn write data (1,024 flops) holds in 79.0% and the
 gearbox residue and word (1,024 flops) in 62% to 80%. With the column gates
-of section 9.3 the lane region clocks 981.5 flops a cycle instead of 4,659.1,
-and each column gate is open in 10.55% of the cycles. The figures are those
-of the workload activity record, sections 3 to 6.
+of section 9.3 the lane region would clock 981.5 flops a cycle instead of
+4,659.1, and each column gate would be open in 10.55% of the cycles. The
+figures are those of the workload activity record, sections 3 to 6.
 
 9.3 Measures
 ------------
 
-Each measure is listed with the group that it acts on and its expected
-saving at TT in the following table. The savings are estimates and are
-judged after the clock stage, where the tree, the hold buffers and the
-register clocks are final.
+The measures of this section are planned for a later release and are not in
+the design. Their RTL and clock stage were tried at commit ``bc6328b``, where
+the lane queue's column gates moved the lane multiplexers east of the turn
+macros and the global route did not converge. Each measure is listed with the
+group that it acts on and its expected saving at TT in the following table.
+The savings are estimates and are judged after the clock stage, where the
+tree, the hold buffers and the register clocks are final.
 
 ====  ==========================================  ===================  ===========
 No.   Measure                                     Acts on              Saving
@@ -791,7 +797,7 @@ P1    Leaf clusters of up to 20 flops within      clock buffers        10 to 12 
 P2    Scan chains stitched again after the tree,  hold buffers on      0.5 to 1 mW
       each clock's flops grouped by leaf net, so  scan paths
       that chain neighbours share a leaf
-P3    One clock gate per 32-bit column of each   scan flops (18.0     6 to 8 mW
+P3    One clock gate per 32-bit column of each    scan flops (18.0     6 to 8 mW
       lane queue entry, below the lane gate,      mW) and lane leaf
       enabled by the push that writes the entry   buffers
 P4    Downsizing of cells with setup slack after  other buffers and    0.5 to 1 mW
@@ -819,7 +825,7 @@ to 61 um, so each column gate drives a tree of its own; driven by the gate
 alone they saw up to 144 ps of clock-pin slew at TT. The entry is written in
 exactly the cycle that opens its gates, so the function does not change.
 
-Two measures were judged and not taken for this release. Clock gates on the
+Two further measures were judged and not planned. Clock gates on the
 macros would save about half of the 10.8 mW that the turn macros' views
 charge, but that is macro power, outside the standard-cell target. The
 corner-turn write data (1,024 flops, about 1.6 mW) is the next register
@@ -828,6 +834,7 @@ candidate.
 9.4 Targets
 -----------
 
+The release that carries these measures is held to the following targets.
 The standard cells must draw at most 48.0 mW on the workload at TT, 25% less
 than release 1.0, so the total with the macros as now is at most 147.4 mW.
 clk_core must keep its insertion within 340 ps at SS and its skew within 70 ps
