@@ -15,7 +15,9 @@ Vihren-FA Interface
 
 The ports of ``vihren_fa`` are listed in the following table, grouped by
 interface. Inputs of the host, encoder and APB interfaces are sampled at the
-rising edge of their clock, and outputs change after it.
+rising edge of their clock, and outputs change after it. ``ofec_ready`` and
+``apb_pready`` also fall as soon as the reset of their domain is asserted.
+``line_up`` must hold each level for at least 5 ns.
 
 ==================  =====  =====  =========  ====================================
 Port                Dir    Width  Clock      Description
@@ -75,7 +77,8 @@ ofec_sor      1 on step 0 of a row, else 0
 ============  ===============================================================
 
 After an edge that returns no step, ``ofec_sob`` and ``ofec_sor`` are 0 and the
-lane ports hold. An accepted request that finds no step ready is an underrun.
+lane ports hold, except that ``rst_core_n`` clears them to 0. An accepted
+request that finds no step ready is an underrun.
 It returns no step, ``ofec_ready`` falls at the next edge, a request accepted
 at that edge also returns no step, and the datapath restarts at row 0.
 Requests sampled with ``ofec_ready`` low are ignored.
@@ -136,10 +139,11 @@ RC registers are cleared by a write of any value. Counters saturate at
 Events and status bits reach clk_apb through two-flop synchronisers. Counting
 from the clk_core or clk_host edge at which the source changes (for
 ``line_up``, from the pin change), the k-th rising edge of clk_apb after it is
-called P(k) in this document. A STATUS bit changes at P(2), and an event sets
-its IRQ_STATUS bit and counts at P(3). Each is one edge later when the first
-synchroniser flop misses the change. An underrun and a line-down event occur
-at the clk_core edge at which ``ofec_ready`` falls.
+called P(k) in this document. For an overflow, that is the second clk_host
+edge after the edge that samples the dropped entry. A STATUS bit changes at
+P(2), and an event sets its IRQ_STATUS bit and counts at P(3). Each is one
+edge later when the first synchroniser flop misses the change. An underrun and
+a line-down event occur at the clk_core edge at which ``ofec_ready`` falls.
 
 Each event kind crosses in a four-phase handshake of its own. Events that
 occur while the handshake of their kind is open are counted in their own clock
@@ -157,18 +161,25 @@ Bit    Name                Description
 =====  ==================  ===================================================
 0      LINE_UP             ``line_up`` pin, synchronised
 1      READY               ``ofec_ready``
-2      HOST_CLOCK          clk_host is present (section 3.10 of the
-                           specification)
+2      HOST_CLOCK          clk_host is present and ``rst_host_n`` is
+                           released (section 3.10 of the specification)
 3      UNDERFLOW_ACTIVE    an underflow episode is under way
 4      OVERFLOW_ACTIVE     an overflow episode is under way
 =====  ==================  ===================================================
+
+Apart from a restart, a flush or a reset, UNDERFLOW_ACTIVE clears only at a
+word that the writer issues, and OVERFLOW_ACTIVE only at an entry that the
+host offers (sections 3.7 and 3.8 of the specification). With the encoder
+stalled, or the host idle, a flag therefore reads 1 with the FIFO at
+START_LEVEL for as long as the stall lasts.
 
 2.3 IRQ_STATUS
 --------------
 
 The IRQ_STATUS bits are listed in the following table. A bit is set by its
 event and cleared by writing 1 to it. ``apb_irq`` is high while any bit of
-IRQ_STATUS AND IRQ_ENABLE is set, and is registered in clk_apb.
+IRQ_STATUS AND IRQ_ENABLE is set, and follows that value one clk_apb cycle
+later.
 
 =====  ==========  ============================================================
 Bit    Name        Event
@@ -190,7 +201,9 @@ clk_apb edge at which it starts, not counting a write made by that edge,
 and is held still until it is acknowledged.
 A write therefore reaches the destination within 8 cycles of the slower of
 clk_apb and the destination clock, whether or not a copy is in flight. A
-multiframe word takes the OH values held at the start of its row, so a row
+write made while the destination is in reset arrives within that bound after
+the reset ends. A multiframe word takes the OH values held at the start of
+its row, so a row
 never carries a mix of old and new words. A START_LEVEL write above 24 stores
 24, and a write of 0 stores 1. Above 24 the FIFO can overflow at the nominal
 rates (specification section 3.9).
@@ -213,9 +226,11 @@ fixed as in the tables below, and none of the orders is left free. Edges are
 rising edges. P(k) counts clk_apb edges after an event as in section 2.1, F is
 the clk_core edge at which ``ofec_ready`` falls, and H(k) is the k-th clk_host
 edge after a reset input or ``line_up`` rises, or after the clk_apb edge that
-writes CTRL.ENABLE to 1. An entry is said to be sampled at the clk_host edge at
-which ``host_valid`` is high. Bench runs are named by their plusargs. The
-cases of ``test=same_cycle`` place each request at the edges named in its row.
+writes CTRL.ENABLE to 1. The H(k) figures assume that clk_host runs without
+pause. After a pause only the unbroken run holds. An entry is said to be
+sampled at the clk_host edge at which ``host_valid`` is high. Bench runs are
+named by their plusargs. The cases of ``test=same_cycle`` place each request
+at the edges named in its row.
 
 3.2 Register file
 -----------------
@@ -263,7 +278,9 @@ The cases of the register file are listed in the following table.
        is not checked at the exact cycle.
    * - Event whose handshake is open when ``rst_apb_n`` falls, or that occurs
        while it is low
-     - The event sets its bit and counts once after the reset ends. The
+     - Each such event sets its bit and counts once after the reset ends. A
+       reset of the event's own domain before ``rst_apb_n`` ends cancels it
+       (``rst_host_n`` for OVERFLOW, ``rst_core_n`` for the others). The
        line-down caused by the reset itself sets LINE_DOWN when
        ``ofec_ready`` was high.
      - ``test=same_cycle``, IRQ_STATUS reads 0x8 after a register reset in
@@ -302,8 +319,16 @@ The cases of the encoder port are listed in the following table.
    * - Request sampled at the edge at which ``ofec_ready`` rises
      - Ignored, because ready was low before that edge.
      - ``test=underrun``, requests at every edge through each rise
+   * - Request accepted at either of the last two clk_core edges before
+       ``rst_core_n`` falls
+     - No step is returned, because the lane ports are cleared in reset.
+     - none, because the monitor stops judging the ports when ``rst_core_n``
+       falls
    * - Request during ``rst_core_n``, and in the first cycle after it
-     - Ignored, because ``ofec_ready`` is 0.
+     - Ignored. ``ofec_ready`` falls when ``rst_core_n`` is asserted, not at
+       the next clk_core edge, so a request sampled at the first edge after
+       ``rst_core_n`` falls is ignored too. ``ofec_ready`` stays 0 until the
+       start-up after the reset.
      - ``test=reset_sweep``, random requests in reset; ``test=resets`` and
        ``test=same_cycle``, request in the first cycle after the reset
    * - Line goes down while ``ofec_ready`` is already low after an underrun
@@ -352,6 +377,12 @@ except where the table says so.
      - Dropped. Entries sampled up to H(1) after ``line_up`` rises are
        dropped, and from H(16) every entry is written.
      - ``test=same_cycle``, first entry written at H(2); ``test=line``
+   * - Entry sampled after clk_host returns from a loss (HOST_CLOCK 0)
+     - As in the row of ``rst_host_n``, with H(k) counted from the first
+       clk_host edge after clk_host returns. An entry sampled at H(1) is
+       written and then discarded by the flush.
+     - ``test=host_clock`` checks that delivery resumes, but not the edges
+       H(k)
    * - Reset or line-down during the flush handshake of an earlier one
      - Entries are dropped until the later handshake ends. Where the core
        restarts, it restarts once.

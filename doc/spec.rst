@@ -221,7 +221,8 @@ sampled with ``ofec_ready`` low is ignored, with no word, count or restart.
 An accepted request sampled at edge n returns its step at edge n + 2. The lane
 ports, ``ofec_sob`` and ``ofec_sor`` are registered. After an edge that returns
 no step, ``ofec_sob`` and ``ofec_sor`` are 0 and the lane ports hold their
-values. The encoder requests at most 27 times in any 32 cycles.
+values, except that rst_core_n clears them to 0. The encoder requests at most
+27 times in any 32 cycles.
 
 3.6 Underrun and restart
 ------------------------
@@ -241,8 +242,9 @@ that moment, ``ofec_ready`` is high and the lead is below ``LEAD_DEADLINE`` =
 115 (108 words plus the 7-cycle writer pipeline), the gearbox takes an error
 entry in place of a FIFO entry. This starts an underflow episode, which is
 counted once in UNDERFLOW_COUNT and sets IRQ_STATUS.UNDERFLOW. During the
-episode every entry taken is an error entry, and the episode ends when the
-FIFO level reaches START_LEVEL. The line stays framed throughout.
+episode every entry taken is an error entry. The episode ends at the first
+word that the writer issues with the FIFO level at START_LEVEL or above, or
+at a restart, a line-down or a core reset. The line stays framed throughout.
 
 3.8 FIFO overflow
 -----------------
@@ -250,9 +252,10 @@ FIFO level reaches START_LEVEL. The line stays framed throughout.
 When the host offers an entry while the FIFO is full, the write side drops it
 and starts an overflow episode, counted once in OVERFLOW_COUNT and setting
 IRQ_STATUS.OVERFLOW. During the episode the write side drops every entry until
-the level, as seen on the write side, is back at START_LEVEL. Entries are
-dropped whole. Because host and frame payload rates are exactly equal, a level
-offset would otherwise never decay.
+the level, as seen on the write side, is back at START_LEVEL. The first entry
+offered after that is written and ends the episode, as does a flush. Entries
+are dropped whole. Because host and frame payload rates are exactly equal, a
+level offset would otherwise never decay.
 
 3.9 FIFO level and swing
 ------------------------
@@ -296,8 +299,11 @@ stored START_LEVEL underflows at the nominal rates.
 
 A clock-present monitor in clk_core sees a clk_host toggle through a
 synchroniser. When no toggle is seen for 16 core cycles, the read side is held
-flushed, so a stale write pointer is never used. When clk_host returns, the
-read side leaves the flush through the flush handshake of section 5.2.
+flushed, so a stale write pointer is never used. The toggle is held during a
+host reset, so a host reset longer than 16 core cycles also reads as a loss.
+When clk_host returns, the read side leaves the flush through the flush
+handshake of section 5.2, and the host port takes entries as after a host
+reset.
 
 3.11 Latency
 ------------
