@@ -358,11 +358,13 @@ module vfa_tb;
     ENCODER_PATTERN,
     ENCODER_BURST,
     ENCODER_BURST_TO_RISE,
+    ENCODER_FROM_READY,
     ENCODER_HOLD
   } encoder_mode_t;
 
   encoder_mode_t encoder_mode = ENCODER_OFF;
   int            encoder_phase = 0;
+  logic          encoder_spread = 1'b0;
   logic          encoder_seen_low = 1'b0;
   int            encoder_limit = -1;
   logic          pause_enable = 1'b0;
@@ -371,11 +373,19 @@ module vfa_tb;
   int            pause_row = -1;
   int            pause_count = 0;
 
-  // Requests follow 27 of every 32 cycles. A pause stops the pattern
-  // counter, so the rule still holds across it.
+  // Requests follow 27 of every 32 cycles, as one run of 27 or spread
+  // evenly. A pause stops the pattern counter, so the rule still holds
+  // across it.
   always @(negedge clk_core) begin
     logic request;
     request = 1'b0;
+
+    // First request in the first cycle with ofec_ready high
+    if (encoder_mode == ENCODER_FROM_READY && ofec_ready === 1'b1) begin
+      encoder_mode = ENCODER_PATTERN;
+      encoder_phase = 0;
+    end
+
     case (encoder_mode)
       ENCODER_PATTERN: begin
         if (pause_left > 0) begin
@@ -388,7 +398,10 @@ module vfa_tb;
         end else if (encoder_limit == 0) begin
           encoder_mode = ENCODER_OFF;
         end else begin
-          request = encoder_phase < 27;
+          if (encoder_spread)
+            request = (encoder_phase * 27) % 32 < 27;
+          else
+            request = encoder_phase < 27;
           encoder_phase = (encoder_phase + 1) % 32;
           if (request && encoder_limit > 0)
             encoder_limit--;
@@ -712,7 +725,11 @@ module vfa_tb;
 
   // With the encoder stalled the level is frozen, so the end of an episode
   // is tested exactly: offers are dropped while the level is above
-  // START_LEVEL and taken again once it is at START_LEVEL.
+  // START_LEVEL and taken again once it is at START_LEVEL. The drain
+  // leaves a level between 8 and START_LEVEL_MAX, so that START_LEVEL can
+  // be set to it.
+  localparam int DRAIN_REQUESTS = 48;
+
   task automatic test_stalls();
     int status;
     int frozen;
@@ -733,16 +750,16 @@ module vfa_tb;
     if (ofec_ready !== 1'b1)
       fail("ofec_ready fell during an encoder stall");
 
-    // Drain about 32 entries with the host silent, then freeze again.
+    // Drain about 46 entries with the host silent, then freeze again.
     host_mode = HOST_IDLE;
-    encoder_limit = 34;
+    encoder_limit = DRAIN_REQUESTS;
     encoder_mode = ENCODER_PATTERN;
     wait_ns(1500.0);
     apb_read_value(REG_FIFO_LEVEL, frozen);
-    $display("NOTE %0.1f ns FIFO_LEVEL %0d after 34 requests", $realtime, frozen);
-    if (frozen < 25 || frozen > 40) begin
-      fail($sformatf("FIFO_LEVEL %0d after 34 requests from full", frozen));
-      frozen = 30;
+    $display("NOTE %0.1f ns FIFO_LEVEL %0d after %0d requests", $realtime, frozen, DRAIN_REQUESTS);
+    if (frozen < 8 || frozen > int'(START_LEVEL_MAX)) begin
+      fail($sformatf("FIFO_LEVEL %0d after %0d requests from full", frozen, DRAIN_REQUESTS));
+      frozen = 16;
     end
     apb_read_value(REG_STATUS, status);
     if (!status[STATUS_OVERFLOW_ACTIVE])
@@ -788,8 +805,8 @@ module vfa_tb;
     check_counters(0, 0, 0);
 
     // A register reset must return the write side to a START_LEVEL of 24,
-    // so a frozen level between 24 and 40 keeps dropping offers.
-    apb_write(REG_START_LEVEL, 32'd40);
+    // so offers at a frozen level between 1 and 24 are taken again.
+    apb_write(REG_START_LEVEL, 32'd1);
     wait_ns(200.0);
     allow_fall = 1'b1;
     pulse_apb_reset(APB_RESET_MIN_CYCLES);
@@ -805,19 +822,77 @@ module vfa_tb;
     wait_ns(1500.0);
     check_level(64, 64, "second stall");
     host_mode = HOST_IDLE;
-    encoder_limit = 34;
+    encoder_limit = DRAIN_REQUESTS;
     encoder_mode = ENCODER_PATTERN;
     wait_ns(1500.0);
     apb_read_value(REG_FIFO_LEVEL, frozen);
-    if (frozen < 25 || frozen > 40)
-      fail($sformatf("FIFO_LEVEL %0d after 34 requests from full", frozen));
+    if (frozen < 8 || frozen > int'(START_LEVEL_RESET))
+      fail($sformatf("FIFO_LEVEL %0d after %0d requests from full", frozen, DRAIN_REQUESTS));
     host_rate(128000, 10);
     wait_ns(1500.0);
-    check_level(frozen, frozen, "offers above the reset START_LEVEL");
+    check_level(frozen + 10, frozen + 10, "offers at or below the reset START_LEVEL");
     host_rate(128000);
     encoder_limit = -1;
     encoder_mode = ENCODER_PATTERN;
     wait_rows(4, 2000.0);
+
+    limit_traffic(1'b0);
+    limit_traffic(1'b1);
+  endtask
+
+  // ==========================================================================
+  // START_LEVEL at its limit, nominal rates from power-up
+  // ==========================================================================
+
+  // The largest START_LEVEL must still keep the peak level below a full
+  // FIFO at the nominal rates, with either request pattern. Every entry
+  // offered must come out once and in order.
+  task automatic limit_traffic(input logic spread);
+    int    limit;
+    int    boundary;
+    int    entries_before;
+    int    status;
+    string pattern;
+
+    pattern = spread ? "spread" : "burst";
+    allow_fall = 1'b1;
+    host_mode = HOST_IDLE;
+    encoder_mode = ENCODER_OFF;
+    power_up(40.0, 40.0, 5);
+    configure(32'h11A1_0000 ^ 32'(spread), 32'h22B2_0000, 32'h33C3_0000, 32'h44D4_0000);
+    apb_write(REG_START_LEVEL, 32'd63);
+    apb_read_value(REG_START_LEVEL, limit);
+    $display("NOTE %0.1f ns START_LEVEL stores %0d for a write of 63", $realtime, limit);
+    apb_write(REG_IRQ_ENABLE, 32'hF);
+    line_up = 1'b1;
+    apb_write(REG_CTRL, 32'h1);
+
+    // Offers start well after H(16), so the first one must come out first.
+    wait_ns(100.0);
+    allow_error = 1'b0;
+    consecutive = 1'b1;
+    boundary = host_seq_next;
+    host_rate(128000);
+    encoder_spread = spread;
+    encoder_mode = ENCODER_FROM_READY;
+    wait_ready(1'b1, 4000.0, "start-up at the START_LEVEL limit");
+    allow_fall = 1'b0;
+    entries_before = monitor_entries_ok;
+    wait_rows(2 * MULTIFRAME_ROWS, 2 * MULTIFRAME_ROWS * 200.0);
+
+    if (monitor_first_seq != boundary)
+      fail($sformatf("first entry at the START_LEVEL limit is %0d, expected %0d", monitor_first_seq, boundary));
+    if (monitor_entries_ok - entries_before != 2 * MULTIFRAME_ENTRIES ||
+        monitor_last_seq != boundary + 2 * MULTIFRAME_ENTRIES - 1)
+      fail($sformatf("%0d entries up to %0d in two multiframes at the START_LEVEL limit, expected %0d up to %0d",
+                     monitor_entries_ok - entries_before, monitor_last_seq, 2 * MULTIFRAME_ENTRIES,
+                     boundary + 2 * MULTIFRAME_ENTRIES - 1));
+    check_counters(0, 0, 0);
+    apb_read_value(REG_IRQ_STATUS, status);
+    if (status[IRQ_OVERFLOW] || status[IRQ_UNDERFLOW])
+      fail($sformatf("IRQ_STATUS %h at the START_LEVEL limit, %s requests", status, pattern));
+    check_irq_pin(1'b0);
+    encoder_spread = 1'b0;
   endtask
 
   // ==========================================================================
@@ -858,21 +933,113 @@ module vfa_tb;
     check_level(3, 45, "after the first loss");
     check_counters(0, 1, 0);
 
-    // The second episode ends at a START_LEVEL of 40.
+    // The second episode ends at START_LEVEL_MAX.
     apb_write(REG_UNDERFLOW_COUNT, 32'h0);
     check_counters(0, 0, 0);
-    apb_write(REG_START_LEVEL, 32'd40);
+    apb_write(REG_START_LEVEL, START_LEVEL_MAX);
     wait_ns(200.0);
     host_mode = HOST_IDLE;
     wait_ns(300.0);
     host_rate(128000);
     wait_rows(12, 3000.0);
     check_counters(0, 1, 0);
-    check_level(22, 60, "after the second loss, START_LEVEL 40");
+    check_level(int'(START_LEVEL_MAX) - 18, int'(START_LEVEL_MAX) + 20, "after the second loss, START_LEVEL_MAX");
     if (monitor_error_runs != 2)
       fail($sformatf("%0d runs of error entries, expected 2", monitor_error_runs));
     if (monitor_entries_error == 0)
       fail("no error entries during host loss");
+
+    underflow_dry();
+    underflow_episodes();
+  endtask
+
+  // ==========================================================================
+  // Underflow episodes counted against the lane data
+  // ==========================================================================
+
+  task automatic underflow_start(input int start_level, input longint row_ps);
+    allow_fall = 1'b1;
+    host_mode = HOST_IDLE;
+    encoder_mode = ENCODER_OFF;
+    power_up(40.0, 40.0, 5);
+    configure(32'h0EF1_0000 + 32'(start_level), 32'h0, 32'hFFFF_FFFF, 32'h1);
+    apb_write(REG_START_LEVEL, 32'(start_level));
+    line_up = 1'b1;
+    apb_write(REG_CTRL, 32'h1);
+    wait_ns(100.0);
+    allow_error = 1'b0;
+    consecutive = 1'b1;
+    host_rate(row_ps);
+    encoder_mode = ENCODER_PATTERN;
+    wait_ready(1'b1, 4000.0, "start-up for an underflow case");
+    allow_fall = 1'b0;
+  endtask
+
+  // With START_LEVEL 1 the host runs 1% fast and then stops, so the FIFO
+  // runs dry once and stays dry. The stop moves by a quarter of a row from
+  // one start to the next, so the FIFO runs dry at every part of a row.
+  task automatic underflow_dry();
+    int runs_before;
+    int errors_before;
+    int count;
+    for (int phase = 0; phase < 4; phase++) begin
+      underflow_start(1, longint'(128000.0 / 1.01));
+      runs_before = monitor_error_runs;
+      wait_ns(3000.0 + 32.0 * phase);
+      if (monitor_error_runs != runs_before)
+        fail($sformatf("%0d runs of error entries with the host 1%% fast at START_LEVEL 1",
+                       monitor_error_runs - runs_before));
+      check_counters(0, 0, 0);
+
+      errors_before = monitor_entries_error;
+      allow_error = 1'b1;
+      host_mode = HOST_IDLE;
+      wait_ns(1000.0);
+      apb_read_value(REG_UNDERFLOW_COUNT, count);
+      $display("NOTE %0.1f ns UNDERFLOW_COUNT %0d after the host stopped, %0d error entries in %0d runs",
+               $realtime, count, monitor_entries_error - errors_before, monitor_error_runs - runs_before);
+      if (count != 1)
+        fail($sformatf("UNDERFLOW_COUNT %0d after one underflow episode at START_LEVEL 1", count));
+      if (monitor_error_runs != runs_before + 1 || monitor_entries_error - errors_before < 500)
+        fail($sformatf("%0d error entries in %0d runs after the host stopped, expected one run",
+                       monitor_entries_error - errors_before, monitor_error_runs - runs_before));
+      apb_expect(REG_IRQ_STATUS, 32'h2, 32'h2);
+      check_counters(0, -1, 0);
+    end
+  endtask
+
+  // With START_LEVEL 2 and the host at 70% of the payload rate, each
+  // episode ends two host entries after it starts, so episodes follow each
+  // other faster than a status handshake to clk_apb. Every run of error
+  // entries on the lanes must be counted as one episode.
+  task automatic underflow_episodes();
+    int runs_before;
+    int runs;
+    int count;
+    underflow_start(2, 128000);
+    runs_before = monitor_error_runs;
+    allow_error = 1'b1;
+    wait_ns(1000.0);
+    host_rate(longint'(128000.0 / 0.70));
+    wait_ns(3000.0);
+    host_rate(longint'(128000.0 / 1.02));
+    wait_ns(2000.0);
+
+    // The FIFO holds about 30 entries now, so stopping both sides leaves
+    // every episode on the lanes.
+    encoder_mode = ENCODER_OFF;
+    host_mode = HOST_IDLE;
+    wait_ns(1000.0);
+    runs = monitor_error_runs - runs_before;
+    apb_read_value(REG_UNDERFLOW_COUNT, count);
+    $display("NOTE %0.1f ns UNDERFLOW_COUNT %0d for %0d runs of error entries", $realtime, count, runs);
+    if (count != runs)
+      fail($sformatf("UNDERFLOW_COUNT %0d for %0d runs of error entries on the lanes", count, runs));
+    if (runs < 200)
+      fail($sformatf("only %0d runs of error entries with the host at 70%%", runs));
+    apb_expect(REG_IRQ_STATUS, 32'h2, 32'h2);
+    check_level(20, 45, "after the host at 102%");
+    check_counters(0, -1, 0);
   endtask
 
   // ==========================================================================
@@ -1528,15 +1695,15 @@ module vfa_tb;
     apb_write(REG_IRQ_ENABLE, 32'h0);
     apb_expect(REG_IRQ_ENABLE, 32'h0);
 
-    // START_LEVEL clamps to 1 to 40
+    // START_LEVEL clamps to 1 to START_LEVEL_MAX
     apb_write(REG_START_LEVEL, 32'd63);
-    apb_expect(REG_START_LEVEL, 32'd40);
-    apb_write(REG_START_LEVEL, 32'd41);
-    apb_expect(REG_START_LEVEL, 32'd40);
+    apb_expect(REG_START_LEVEL, START_LEVEL_MAX);
+    apb_write(REG_START_LEVEL, START_LEVEL_MAX + 32'd1);
+    apb_expect(REG_START_LEVEL, START_LEVEL_MAX);
     apb_write(REG_START_LEVEL, 32'd0);
     apb_expect(REG_START_LEVEL, 32'd1);
-    apb_write(REG_START_LEVEL, 32'd40);
-    apb_expect(REG_START_LEVEL, 32'd40);
+    apb_write(REG_START_LEVEL, START_LEVEL_MAX);
+    apb_expect(REG_START_LEVEL, START_LEVEL_MAX);
     apb_write(REG_START_LEVEL, 32'd7);
     apb_expect(REG_START_LEVEL, 32'd7);
 

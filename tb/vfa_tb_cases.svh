@@ -417,6 +417,68 @@
   endtask
 
   // ==========================================================================
+  // Core reset just before a request edge
+  // ==========================================================================
+
+  // Eight requests follow an idle gap, and rst_core_n falls lead_ns before
+  // the fifth of their edges (E). ofec_ready must be 0 from the fall, so the
+  // request sampled at E is ignored. The reset clears the lane ports, so
+  // the requests at the two edges before E return no step either.
+  task automatic same_core_reset_request(input real lead_ns);
+    realtime request_edge;
+    realtime fall_time;
+    int      boundary;
+    int      rises_before;
+
+    encoder_mode = ENCODER_OFF;
+    repeat (40) @(negedge clk_core);
+    if (ofec_ready !== 1'b1)
+      fail("core reset request case: ofec_ready low before the case");
+    boundary = host_seq_next;
+    rises_before = monitor_rises;
+    encoder_mode = ENCODER_HOLD;
+    request_edge = $realtime + core_period / 2.0 + 4.0 * core_period;
+
+    // The request changes 100 ps after a falling edge, so the monitor
+    // never reads it at the edge at which it is driven.
+    fork
+      begin
+        #(0.1);
+        ofec_req = 1'b1;
+        #(8.0 * core_period);
+        ofec_req = 1'b0;
+      end
+      begin
+        #(request_edge - lead_ns - $realtime);
+        fall_time = $realtime;
+        fork
+          pulse_core_reset(CORE_RESET_MIN_NS, 1'b0);
+        join_none
+        #(0.05);
+        if (ofec_ready !== 1'b0)
+          fail($sformatf("ofec_ready is %b 50 ps after rst_core_n fell", ofec_ready));
+        #(request_edge - 0.05 - $realtime);
+        if (ofec_ready !== 1'b0)
+          fail($sformatf("ofec_ready is %b 50 ps before the request edge, %0.0f ps after rst_core_n fell",
+                         ofec_ready, 1000.0 * ($realtime - fall_time)));
+
+        // Ports after E to E + 4
+        #(0.55);
+        for (int k = 0; k < 5; k++) begin
+          if (ofec_sob !== 1'b0 || ofec_sor !== 1'b0 || ofec_lane0 !== '0 || ofec_lane1 !== '0)
+            fail($sformatf("core reset %0.0f ps before a request: step returned at E + %0d", 1000.0 * lead_ns, k));
+          #(core_period);
+        end
+      end
+    join
+
+    encoder_mode = ENCODER_PATTERN;
+    while (rst_core_n !== 1'b1)
+      @(negedge clk_core);
+    recover_after(1, boundary, rises_before, "core reset before a request edge");
+  endtask
+
+  // ==========================================================================
   // Test
   // ==========================================================================
 
@@ -448,7 +510,11 @@
     apb_expect(REG_IRQ_STATUS, 32'h1, 32'h1);
 
     same_apb_reset();
-    allow_fall = 1'b0;
     check_counters(0, 0, 0);
+
+    same_core_reset_request(0.2);
+    same_core_reset_request(0.45);
+    same_core_reset_request(0.7);
+    allow_fall = 1'b0;
     same_watch = 1'b0;
   endtask

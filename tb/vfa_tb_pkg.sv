@@ -11,15 +11,16 @@ package vfa_tb_pkg;
   // Frame geometry
   // ==========================================================================
 
-  localparam int ROW_WORDS       = 108;
+  localparam int ROW_WORDS               = 108;
   localparam int MULTIFRAME_ROWS         = 64;
-  localparam int TRAINING_ROWS   = 39;
-  localparam int BLOCK_WORDS     = 6;
-  localparam int PAIR_STEPS      = 12;
-  localparam int PIECE_BITS      = 128;
-  localparam int BLOCK_BITS      = 257;
-  localparam int ENTRY_BITS      = 514;
+  localparam int TRAINING_ROWS           = 39;
+  localparam int BLOCK_WORDS             = 6;
+  localparam int PAIR_STEPS              = 12;
+  localparam int PIECE_BITS              = 128;
+  localparam int BLOCK_BITS              = 257;
+  localparam int ENTRY_BITS              = 514;
   localparam int MULTIFRAME_PAYLOAD_BITS = 3289600;
+  localparam int MULTIFRAME_ENTRIES      = MULTIFRAME_PAYLOAD_BITS / ENTRY_BITS;
 
   localparam logic [63:0] ALIGN_BASE = 64'hF6F6_F628_2828_2800;
 
@@ -57,6 +58,7 @@ package vfa_tb_pkg;
 
   localparam logic [31:0] ID_VALUE            = 32'h5646_0001;
   localparam logic [31:0] START_LEVEL_RESET   = 32'h0000_0018;
+  localparam logic [31:0] START_LEVEL_MAX     = 32'h0000_0018;
 
   localparam int STATUS_LINE_UP          = 0;
   localparam int STATUS_READY            = 1;
