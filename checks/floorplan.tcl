@@ -224,7 +224,8 @@ if {$signal_layers ne "M2-M7"} { fail "signal layers are $signal_layers, not M2-
 # Scan
 # ----------------------------------------------------------------------------
 # Every flop but the reset synchronisers is a scan flop with its enable on
-# scan_en. Once chains are stitched, each scan_in drives a scan input.
+# scan_en. The placement stage stitches the chains, so each scan_in drives a
+# scan input.
 # The enable may pass a buffer tree that placement repair built on it.
 proc reaches_port {net port} {
     for {set depth 0} {$depth < 64} {incr depth} {
@@ -283,7 +284,7 @@ for {set chain 0} {$chain < 8} {incr chain} {
     if {[reaches_scan_input $net]} { incr stitched }
 }
 puts "FIGURE scan_chains $stitched"
-if {$stitched != 0 && $stitched != 8} { fail "$stitched of 8 chains reach a scan input" }
+if {$stitched != 8} { fail "$stitched of 8 chains reach a scan input" }
 
 # ----------------------------------------------------------------------------
 # Verdict
