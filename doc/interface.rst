@@ -203,10 +203,9 @@ A write therefore reaches the destination within 8 cycles of the slower of
 clk_apb and the destination clock, whether or not a copy is in flight. A
 write made while the destination is in reset arrives within that bound after
 the reset ends. A multiframe word takes the OH values held at the start of
-its row, so a row
-never carries a mix of old and new words. A START_LEVEL write above 24 stores
-24, and a write of 0 stores 1. Above 24 the FIFO can overflow at the nominal
-rates (specification section 3.9).
+its row, so a row never carries a mix of old and new words. A START_LEVEL
+write above 24 stores 24, and a write of 0 stores 1. Above 24 the FIFO can
+overflow at the nominal rates (specification section 3.9).
 
 2.5 Level snapshot
 ------------------
@@ -322,15 +321,18 @@ The cases of the encoder port are listed in the following table.
    * - Request accepted at either of the last two clk_core edges before
        ``rst_core_n`` falls
      - No step is returned, because the lane ports are cleared in reset.
-     - none, because the monitor stops judging the ports when ``rst_core_n``
-       falls
+     - ``test=same_cycle``, eight requests in a row with ``rst_core_n``
+       falling 200, 450 and 700 ps before one edge, ports checked 0 from
+       that edge
    * - Request during ``rst_core_n``, and in the first cycle after it
      - Ignored. ``ofec_ready`` falls when ``rst_core_n`` is asserted, not at
        the next clk_core edge, so a request sampled at the first edge after
        ``rst_core_n`` falls is ignored too. ``ofec_ready`` stays 0 until the
        start-up after the reset.
      - ``test=reset_sweep``, random requests in reset; ``test=resets`` and
-       ``test=same_cycle``, request in the first cycle after the reset
+       ``test=same_cycle``, request in the first cycle after the reset;
+       ``test=same_cycle``, ``ofec_ready`` 0 from 50 ps after
+       ``rst_core_n`` falls
    * - Line goes down while ``ofec_ready`` is already low after an underrun
      - No LINE_DOWN event. The restart waits for the line.
      - ``test=line``

@@ -284,15 +284,16 @@ synchroniser delay     5        The write side sees each read through the
 total                  32
 =====================  =======  ==============================================
 
-The START_LEVEL sweep of the latency bench (section 3.11) ran two multiframes
-at the nominal rates with both request patterns. For START_LEVEL 20 to 29
-the write side peaked at START_LEVEL + 31 with the burst pattern and
-START_LEVEL + 34 with the spread one, which adds up to 2 entries to the
-table. START_LEVEL 30 and above overflowed with the spread pattern.
-START_LEVEL is 24 after reset and at most 24 (``START_LEVEL_MAX``), so the
-write side peaks at 58 entries and stays 5 entries below 63. At START_LEVEL
-1 the read side kept at least 2 entries after ``ofec_ready`` rose, so no
-stored START_LEVEL underflows at the nominal rates.
+The START_LEVEL sweep (scripts/sweep_start_level.sh, table in
+runs/start_level_sweep.txt) runs the latency bench of section 3.11 for two
+multiframes at the nominal rates with both request patterns. For START_LEVEL
+20 to 24 the write side peaked at START_LEVEL + 31 with the burst pattern and
+START_LEVEL + 34 with the spread one, which adds up to 2 entries to the table.
+START_LEVEL is 24 after reset and at most 24 (``START_LEVEL_MAX``). At 24 the
+write side peaked at 54 to 60 entries over 16 host phases of the start, so it
+stays at least 3 entries below 63. At START_LEVEL 1 the read side kept at
+least 2 entries after ``ofec_ready`` rose, so no stored START_LEVEL
+underflows at the nominal rates.
 
 3.10 Host clock loss
 --------------------
@@ -311,17 +312,12 @@ reset.
 The latency of an entry is the number of clk_core cycles from the edge at
 which its FIFO macro read is clocked to the edge after which its first bit is
 on a lane port, less the encoder stall cycles between the two. It is at most
-176 cycles for every entry read from the FIFO. A cycle is an encoder stall in
-two cases:
+176 cycles for every entry read from the FIFO. A cycle is an encoder stall
+when ``ofec_ready`` is high and the encoder does not request, although fewer
+than 27 requests fall in the 31 cycles before. The wait for ``ofec_ready`` at
+start-up and after a restart is not a stall.
 
-* The datapath is starting up (section 3.4) or restarting (section 3.6), up
-  to and including the cycle of the first request accepted after
-  ``ofec_ready`` rises. A read made before that request is counted from it,
-  because the wait before it depends on the host rate and START_LEVEL.
-* ``ofec_ready`` is high and the encoder does not request, although fewer than
-  27 requests fall in the 31 cycles before.
-
-The bound is derived in the following table.
+In steady traffic the bound is derived in the following table.
 
 ==================================================  ======
 Part                                                Cycles
@@ -333,11 +329,30 @@ macro read, lane register, queue, request           9
 total                                               161
 ==================================================  ======
 
+At start-up the longest wait falls on the first payload words of row 1. The
+writer reads them last, just before the lead reaches 116, and their steps
+follow the 108 steps of row 0. Because the writer starts with START_LEVEL + 8
+entries (section 3.4), the host must deliver about 10 entries fewer between
+those reads and the rise of ``ofec_ready``, which saves about 10 cycles. The
+parts are listed in the following table, with the wait for ``ofec_ready``
+as measured at START_LEVEL 24.
+
+==================================================  ======
+Part                                                Cycles
+==================================================  ======
+wait for ``ofec_ready`` after the read              25
+first request accepted and its step                 2
+row 0, 108 steps at 32/27 cycles                    128
+macro read, lane register, queue, request           9
+total                                               164
+==================================================  ======
+
 The latency monitor (scripts/check_latency.sh) runs the RTL for two
 multiframes from start-up, at a burst of 27 requests in 32 cycles and at 27
 requests spread evenly. It measures every FIFO read, 12,907 and 12,904 of
-them, at most 151 and 150 cycles. Without the first case the 114 reads made
-before the first request would wait up to 174 and 177 cycles.
+them, at most 164 and 162 cycles, both at start-up. The spread pattern
+leaves 5 of its first 32 cycles without a request, which count as stalls.
+Without them its worst read waits 167 cycles.
 
 4. Clocks and Modes
 ===================

@@ -22,3 +22,8 @@ check-latency-bad-inputs: check-latency
 	else \
 		cat build/latency/bad_limit.out; echo "BAD INPUT FAILED FOR ANOTHER REASON latency limit"; exit 1; \
 	fi
+
+# FIFO level peaks over START_LEVEL and the host phase, into the run record
+.PHONY: level-sweep
+level-sweep:
+	scripts/sweep_start_level.sh --out runs/start_level_sweep.txt

@@ -30,11 +30,15 @@ module vfa_latency_tb;
   int    limit;
   int    measure_cycles;
   string pattern;
+  int    start_level;
+  int    enable_wait;
 
   initial begin
     if (!$value$plusargs("limit=%d", limit)) limit = 176;
     if (!$value$plusargs("cycles=%d", measure_cycles)) measure_cycles = 2 * MULTIFRAME_CYCLES;
     if (!$value$plusargs("pattern=%s", pattern)) pattern = "burst";
+    if (!$value$plusargs("start_level=%d", start_level)) start_level = -1;
+    if (!$value$plusargs("enable_wait=%d", enable_wait)) enable_wait = 0;
   end
 
   // --------------------------------------------------------------------------
@@ -195,6 +199,13 @@ module vfa_latency_tb;
     rst_core_n = 1'b1;
     rst_host_n = 1'b1;
     repeat (4) @(posedge clk_apb);
+    if (start_level >= 0) begin
+      apb_write(ADDR_START_LEVEL, 32'(start_level));
+    end
+
+    // A later enable moves the host phase at start-up. The configuration
+    // loop needs about 20 clk_apb cycles to carry START_LEVEL over.
+    repeat (enable_wait) @(posedge clk_apb);
     apb_write(ADDR_CTRL, 32'h1);
   end
 
@@ -270,13 +281,12 @@ module vfa_latency_tb;
   end
 
   // Encoder stalls, counted per cycle and named by the edge that ends the
-  // cycle. A cycle is a stall until the first accepted request after
-  // ofec_ready rises, and later when ready is high and the encoder withholds
-  // a request that the 27-in-32 rule allows.
+  // cycle. A cycle is a stall only when ready is high and the encoder
+  // withholds a request that the 27-in-32 rule allows. The wait for
+  // ofec_ready at start-up belongs to the adapter and is not a stall.
   logic [30:0] request_history = '0;
   longint      stall_total = 0;
   longint      stall_at [MAX_EDGES];
-  int          withheld = 0;
 
   initial begin
     for (int e = 0; e < MAX_EDGES; e++) begin
@@ -294,6 +304,35 @@ module vfa_latency_tb;
     end
     return (cycle % 32) < 27;
   endfunction
+
+  // --------------------------------------------------------------------------
+  // FIFO level record
+  // --------------------------------------------------------------------------
+  // Probes inside the design, for the level sweep only; the verdict does not
+  // use them.
+  int     write_peak      = 0;
+  int     read_peak       = 0;
+  int     read_low        = 64;
+  longint dropped_entries = 0;
+  bit     record_open     = 1'b1;
+
+  always @(negedge clk_host) begin
+    if (record_open) begin
+      write_peak = (int'(u_dut.u_fifo_wr.level) > write_peak) ? int'(u_dut.u_fifo_wr.level) : write_peak;
+      if (u_dut.u_fifo_wr.offered === 1'b1 && u_dut.u_fifo_wr.write !== 1'b1) begin
+        dropped_entries++;
+      end
+    end
+  end
+
+  always @(negedge clk_core) begin
+    if (record_open) begin
+      read_peak = (int'(u_dut.u_fifo_rd.level) > read_peak) ? int'(u_dut.u_fifo_rd.level) : read_peak;
+      if (last_rise >= 0 && int'(u_dut.u_fifo_rd.level) < read_low) begin
+        read_low = int'(u_dut.u_fifo_rd.level);
+      end
+    end
+  end
 
   // --------------------------------------------------------------------------
   // Lane decode
@@ -431,11 +470,8 @@ module vfa_latency_tb;
 
     // Stall of the cycle that ends at the next edge
     if (edge_count + 1 < MAX_EDGES) begin
-      if (first_accept < 0 || first_accept == edge_count + 1) begin
+      if (ofec_ready === 1'b1 && !ofec_req && $countones(request_history) < 27) begin
         stall_total++;
-      end else if (ofec_ready === 1'b1 && !ofec_req && $countones(request_history) < 27) begin
-        stall_total++;
-        withheld++;
       end
       stall_at[edge_count + 1] = stall_total;
     end
@@ -514,14 +550,14 @@ module vfa_latency_tb;
 
     $display("note: pattern %s, ofec_ready rose at edge %0d, first request accepted at edge %0d", pattern,
              last_rise, first_accept);
-    $display("note: window to edge %0d, %0d rows returned, %0d stall cycles, %0d of them withheld requests",
-             window_end, rows, stall_total, withheld);
+    $display("note: window to edge %0d, %0d rows returned, %0d encoder stall cycles", window_end, rows,
+             stall_total);
     $display("note: %0d FIFO reads measured, %0d error entries, %0d entries decoded from the lanes",
              measured, error_takes, checked_entries);
     $display("note: latency from %0d to %0d cycles, worst at stream entry %0d read at edge %0d", best, worst,
              worst_take, worst_take >= 0 ? read_edge[worst_take] : -1);
     $display("note: worst in the last multiframe of the window %0d cycles", last_worst);
-    $display("note: %0d reads before the first request, at most %0d cycles after the stall, %0d before it",
+    $display("note: %0d reads before the first accepted request, at most %0d cycles, %0d with encoder stalls included",
              startup_reads, startup_worst, startup_raw);
 
     if (unseen != 0) begin
@@ -533,6 +569,11 @@ module vfa_latency_tb;
     if (measured < MULTIFRAME_CYCLES * 100 / 128) begin
       report_error($sformatf("only %0d FIFO reads measured, less than one multiframe", measured));
     end
+
+    record_open = 1'b0;
+    $display("LEVEL start_level=%0d pattern=%s enable_wait=%0d write_peak=%0d read_peak=%0d read_low=%0d dropped=%0d error_entries=%0d",
+             u_dut.u_fifo_rd.start_level_q, pattern, enable_wait, write_peak, read_peak, read_low, dropped_entries,
+             error_takes);
 
     if (errors == 0 && worst <= limit) begin
       $display("LATENCY PASS pattern=%s max=%0d limit=%0d", pattern, worst, limit);
