@@ -286,7 +286,7 @@ proc hold_slack {} {
 proc swap_candidates {mode} {
     set insts {}
     foreach path [find_timing_paths -path_delay max -scenes ss -group_path_count 100000 \
-                      -endpoint_path_count 1 -slack_max 0] {
+                      -endpoint_path_count 1 -slack_max $::eco_setup_margin_ps] {
         foreach pin [[$path path] pins] {
             if {[$pin is_top_level_port]} continue
             set iterm [sta::sta_to_db_pin $pin]
@@ -311,6 +311,12 @@ proc swap_candidates {mode} {
 }
 
 set eco_slew_limit_ps 320.0
+
+# Paths within the margin are swapped too. Swapping only the failing ones
+# left R28's lane multiplexer paths at +0.1 ps, with nothing in hand for the
+# repair route that follows.
+set eco_setup_margin_ps 10.0
+
 set clock_swapped [expr {$mode eq "func" ? [balance_core_clock] : 0}]
 set hold_before [hold_slack]
 set swapped 0
