@@ -30,8 +30,11 @@ $(BUILD)/5_route.stamp: $(BUILD)/4_cts.odb FORCE
 $(BUILD)/5_2_eco.stamp: $(BUILD)/5_route.odb FORCE
 	$(call stamp,$< $(BUILD)/5_route.sdc $(COMMON) flow/scripts/eco.tcl constraints/$(BLOCK)_shift.sdc,$(OPENROAD))
 
-$(BUILD)/6_final.stamp: $(BUILD)/5_2_eco.odb FORCE
-	$(call stamp,$< $(BUILD)/5_2_eco.sdc $(COMMON) constraints/$(BLOCK)_shift.sdc flow/scripts/final.tcl flow/scripts/gds.py,$(OPENROAD) klayout $(KLAYOUT))
+$(BUILD)/5_3_skew.stamp: $(BUILD)/5_2_eco.odb FORCE
+	$(call stamp,$< $(BUILD)/5_2_eco.sdc $(COMMON) flow/scripts/eco_skew.tcl,$(OPENROAD))
+
+$(BUILD)/6_final.stamp: $(BUILD)/5_3_skew.odb FORCE
+	$(call stamp,$< $(BUILD)/5_3_skew.sdc $(COMMON) constraints/$(BLOCK)_shift.sdc flow/scripts/final.tcl flow/scripts/gds.py,$(OPENROAD) klayout $(KLAYOUT))
 
 $(BUILD)/6_final.picture.stamp: $(BUILD)/6_final.odb FORCE
 	$(call stamp,$< flow/scripts/picture.tcl,$(OPENROAD))
@@ -61,6 +64,12 @@ $(BUILD)/5_2_eco.odb: $(BUILD)/5_2_eco.stamp
 	$(call run,eco func repair,ECO_MODE=func ECO_STEP=repair ECO_IN=5_route ECO_OUT=5_2_eco_func openroad -no_init -exit flow/scripts/eco.tcl,$(BUILD)/5_2_eco_func_repair.log)
 	$(call run,eco shift measure,ECO_MODE=shift ECO_STEP=measure ECO_IN=5_2_eco_func ECO_OUT=5_2_eco openroad -no_init -exit flow/scripts/eco.tcl,$(BUILD)/5_2_eco_shift.log)
 	$(call run,eco shift repair,ECO_MODE=shift ECO_STEP=repair ECO_IN=5_2_eco_func ECO_OUT=5_2_eco openroad -no_init -exit flow/scripts/eco.tcl,$(BUILD)/5_2_eco_shift_repair.log)
+
+# clk_core skew at every corner by threshold swap of the early pads, on a
+# fresh extraction of the ECO stage's result
+$(BUILD)/5_3_skew.odb: $(BUILD)/5_3_skew.stamp
+	$(call run,eco skew measure,SKEW_STEP=measure openroad -no_init -exit flow/scripts/eco_skew.tcl,$(BUILD)/5_3_skew_measure.log)
+	$(call run,eco skew swap,SKEW_STEP=swap openroad -no_init -exit flow/scripts/eco_skew.tcl,$(BUILD)/5_3_skew.log)
 
 $(BUILD)/6_final.odb: $(BUILD)/6_final.stamp
 	$(call run,final,openroad -no_init -exit flow/scripts/final.tcl,$(BUILD)/6_final.log)
