@@ -27,53 +27,55 @@ pin, so that they are clocked ahead of the flops that feed them.
 
 The host gate stands beside the write clock pins of the FIFO macros, next
 to the host port. The ungated clk_host flops are split into the port
-registers along the west edge and a far group of 15 synchronisers and flush
-flops near the register file, each with a branch of its own.
+registers along the west edge and a far group of 80 synchronisers, flush
+flops and event-count flops near the register file, each with a branch of
+its own.
 
 2. Gates
 ========
 
 The gate positions are listed in the following table (um, lower left of the
-die at 0, 0). They come from the clock stage of the closing run R19, where
-they are the same as in R16 to R18.
+die at 0, 0). They come from the clock stage of run R28.
 
 ==========  ========  =================  =================
 Gate        Flops     Box centre         Placed
 ==========  ========  =================  =================
-u_cg_read   1,746     108.38, 95.04      108.38, 95.04
-u_cg_frame  1,845     132.25, 85.59      120.75, 85.59
-u_cg_turn   1,617     148.18, 91.94      161.18, 91.94
-u_cg_lane   4,660     216.03, 93.69      216.03, 86.19
-u_cg_host   163       12.23, 16.20       24.56, 101.24
+u_cg_read   1,749     125.01, 97.74      121.01, 97.74
+u_cg_frame  1,845     142.26, 88.42      161.26, 88.42
+u_cg_turn   1,617     152.82, 91.94      160.82, 91.94
+u_cg_lane   4,660     225.45, 89.50      225.45, 86.00
+u_cg_host   163       126.39, 27.54      24.56, 101.24
 ==========  ========  =================  =================
 
 Below the gates, every leaf whose earliest flop lies more than 30 ps ahead
 of the latest clk_core flop is padded at its input, and clk_host and clk_apb
 are padded at their ports to clk_core's latest flop, so that the three trees
-meet in shift mode (runs/r14_clock_trees.rst).
+meet in shift mode (R14 Clock Trees: Leaf and Port Balance, section 2).
 
 3. Latency and Enable Slack
 ===========================
 
 The trunk latency and the setup slack of each gate enable are given in the
 following table, from the own clock and gate checks on the routed and
-extracted database of run R19. Trunk latency runs from the clk_core port to
+extracted database of run R28. Trunk latency runs from the clk_core port to
 the gate's clock pin.
 
 ==========  =============  ==============  ===============
 Gate        Trunk, SS      Trunk, FF       Enable slack,
                                            SS
 ==========  =============  ==============  ===============
-u_cg_read   79.5 ps        49.3 ps         +614.3 ps
-u_cg_frame  84.4 ps        54.3 ps         +624.2 ps
-u_cg_turn   82.3 ps        51.1 ps         +591.7 ps
-u_cg_lane   82.9 ps        51.7 ps         +594.2 ps
-u_cg_host   -              -               +860.7 ps
+u_cg_read   78.1 ps        47.9 ps         +604.2 ps
+u_cg_frame  78.9 ps        48.7 ps         +580.2 ps
+u_cg_turn   79.1 ps        48.5 ps         +552.4 ps
+u_cg_lane   81.5 ps        50.5 ps         +581.8 ps
+u_cg_host   -              -               +789.2 ps
 ==========  =============  ==============  ===============
 
 The per-region flop latency at SS on the extracted parasitics of R19's
 final database, after the ECO stage's clock balance, is given in the
-following table (``make branches``).
+following table (``make branches``). The branch report has not been made
+for R28, so the table is from R19, and its flop counts are those of the R19
+netlist.
 
 =====================  ======  ============  ============
 Region                 Flops   Earliest      Latest
@@ -87,23 +89,26 @@ clk_host, u_cg_host    163     317.7 ps      321.9 ps
 clk_host, ungated      1,080   296.9 ps      320.2 ps
 =====================  ======  ============  ============
 
-The clk_core trunk is 79.5 to 84.4 ps at SS, within the limit of 170 ps,
-with a spread of 4.9 ps against 20 ps (5.0 ps at FF). clk_core reaches its
-flops within 347.3 ps at SS (250.1 ps at FF) with a skew of 70.8 ps at SS,
-68.1 ps at TT and 78.5 ps at FF, against 350 and 80 ps. clk_host reaches
-its flops within 321.9 ps with 25.1 ps of skew at SS.
+The clk_core trunk is 78.1 to 81.5 ps at SS, within the limit of 170 ps,
+with a spread of 3.4 ps against 20 ps (2.5 ps at FF). clk_core reaches its
+flops within 335.8 ps at SS (250.5 ps at FF) with a skew of 63.2 ps at SS,
+68.1 ps at TT and 75.2 ps at FF, against 350 and 80 ps. clk_host reaches
+its flops within 317.1 ps with 32.8 ps of skew at SS.
 
 4. Open Items
 =============
 
-* Insertion and skew margins of clk_core. R19 meets the limits after
-  extraction with 2.7 ps of insertion at SS and 1.5 ps of skew at FF. The
-  clock stage estimated 326.2 ps at SS; extracted, the first pass of R19
-  reached 358.0 ps, with the turn and frame regions' upper levels 25 to
-  35 ps over their estimate and the read region 11 ps under it. The ECO
-  stage then swapped the LVT delay pads behind the frame and turn gates
-  (``clk_pad_47``, ``clk_pad_13``, ``clk_pad_46``) to SLVT, about 5 ps
-  each at SS, with no wire changed (runs/r19_closure.rst section 3). The
-  same tree gave 346.4 ps in R18, so the margin moves with the route of the
-  clock nets. Balancing on global-route or extracted parasitics of the
-  upper levels in the clock stage would widen it, and has not been tried.
+* Insertion and skew margins of clk_core. R28 meets the limits after
+  extraction with 14.2 ps of insertion at SS and 4.8 ps of skew at FF. The
+  clock stage estimated an insertion of 320.4 ps and a skew of 43.4 ps at
+  SS. Extracted, the routed trees reached 335.8 ps and 67.4 ps at SS, under
+  the 344 ps target of the ECO stage's clock balance, which therefore
+  swapped no clock cell. At FF the skew was 90.7 ps, because the delay pads
+  on the early branches shrink with the cells at FF while the wire-bound far
+  leaves of the frame region do not. The skew stage after the ECO stage then
+  swapped 20 LVT delay pads above the earliest flops to RVT in eight rounds,
+  with no wire changed. That brought the skew to 63.2 ps at SS, 68.1 ps at
+  TT and 75.2 ps at FF and left the insertion at 335.8 ps. The margin rests
+  on the extracted parasitics of this route and moves with the route of the
+  clock nets. Balancing the upper levels on global-route or extracted
+  parasitics in the clock stage would widen it, and is not part of the flow.

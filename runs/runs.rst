@@ -13,7 +13,8 @@ runs/r16_closure.rst for R16, runs/r17_closure.rst for R17 and the
 ECO trials E17 on the R16 database, and runs/r18_closure.rst for R18 and
 the ECO trials E18 and E19 on the R17 database, and runs/r19_closure.rst for
 R19 and the clock balance trial R19c on its routed database, and
-runs/r20_power_recovery.rst for R20 to R27 and their power estimates. Slack is at
+runs/r20_power_recovery.rst for R20 to R27 and their power estimates, and
+runs/r28_repairs.rst for R28. Slack is at
 SS with 5% OCV and the clock uncertainties; before the clock tree it rests
 on ideal clocks and placement wire estimates. Hold, overflow and DRC are blank where the stage was not
 reached.
@@ -45,7 +46,8 @@ R14    select copies, port          global      -12.4        -65.4        +15.0 
 R15    first closing attempt        global      -166.2       -987.2       -23.2   -            -      -
        (stopped)                    route
 R16    closing run, leaf balance    routed      -79.6        -339.6       +8.6    0            0      -
-       in the clock stage only                                                                 (router)
+       in the clock stage only
+       (DRC: router markers)
 R17    closing run, global-route    routed      +7.1         0            +5.6    0            0      11,137
        margins, port buffers kept,
        leaf buffers by place,
@@ -72,6 +74,10 @@ R25    lane multiplexers held in    failed      -            -            -     
        the channel (trial on R24)
 R26    turn channel filled to 75%   placement   -            -            -       -            -      -
        (trial on R24)
-R27    ICGx5 column gates, BUFx16f  clock tree  -            -            -       -            -      -
-       upper levels (trial on R24)
+R27    ICGx5 column gates,          clock tree  -            -            -       -            -      -
+       BUFx16f upper levels (trial
+       on R24)
+R28    release 1.0 flow, repaired   routed      +34.9        0            +4.3    0            0      11,142
+       RTL, ECO swap within 10 ps,
+       skew stage (release 1.1)
 =====  ===========================  ==========  ===========  ===========  ======  ===========  =====  ===========
