@@ -128,7 +128,10 @@ module vfa_gearbox
     endcase
   end
 
-  assign in_episode = (episode_q || take_error) && !start_met;
+  // A word that takes a FIFO entry was decided outside an episode, so an
+  // episode has ended by the time it issues, even where that decision fell
+  // in a cycle without an issue and episode_q did not record it.
+  assign in_episode = ((episode_q && !take_fifo) || take_error) && !start_met;
   assign lead_next  = lead_q + 8'(issue) - 8'(step);
 
   always_ff @(posedge clk) begin

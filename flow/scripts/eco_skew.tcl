@@ -209,6 +209,8 @@ for {set round 1} {$round <= 8} {incr round} {
 
 puts "figure eco skew pads swapped to RVT $swapped"
 report after $arrivals
+# The path slacks are in seconds.
 puts [format "figure eco skew worst setup %.1f ps, hold %.1f ps (before %.1f, %.1f)" \
-    [worst_slack max] [worst_slack min] $setup_before $hold_before]
+    [expr {[worst_slack max] * 1e12}] [expr {[worst_slack min] * 1e12}] \
+    [expr {$setup_before * 1e12}] [expr {$hold_before * 1e12}]]
 write_stage 5_3_skew $build/5_2_eco.sdc
