@@ -382,7 +382,9 @@ except where the table says so.
    * - Entry sampled after clk_host returns from a loss (HOST_CLOCK 0)
      - As in the row of ``rst_host_n``, with H(k) counted from the first
        clk_host edge after clk_host returns. An entry sampled at H(1) is
-       written and then discarded by the flush.
+       written and then discarded by the flush. Where the loss began during
+       the flush handshake of a reset or a line-down, only the unbroken run
+       holds.
      - ``test=host_clock`` checks that delivery resumes, but not the edges
        H(k)
    * - Reset or line-down during the flush handshake of an earlier one

@@ -402,14 +402,6 @@ open for a clear to act. Each enable is computed one cycle ahead into an enable
 flop that resets to open and is placed beside its gate, so the path to the
 gate's enable pin is one wire.
 
-The lane queue (``u_lane.entry_q``) has gates of its own below u_cg_lane,
-one for every 32-bit column of each of its eight entries, 136 in all. Each
-column gate is enabled by the push that writes its entry, a combinational
-enable from the write index, and drives a small tree of its own. The tree
-builder takes the column gates' clock pins apart from the lane flops as a
-tree of their own below u_cg_lane. The queue holds no clear, so a closed
-column gate never blocks one. Its flops count as gated by the lane region.
-
 The enable flops, the port input registers (``host_valid``, ``host_blk0``,
 ``host_blk1``, ``ofec_req``), the ``ofec_ready`` flop, the synchronisers and
 the reset synchronisers are ungated. They hang on ungated branches balanced to
@@ -482,9 +474,9 @@ and 13,045 um2 of macros over 47,057 um2. The inner corner of the notch is at
 (177.12, 88.56). The die is 354.24 by 177.12 um less the notch, and the core
 lies 1.08 um inside every edge of the die.
 
-The RTL was frozen at commit 62dcdf6, and this outline with it. The power
-release 1.1 changed the RTL once more, for the lane queue's column gates
-(section 9.3).
+The RTL was frozen at commit 62dcdf6, and this outline with it. Release 1.1
+changed the RTL for its four repairs, inside this outline, and release 1.2
+for the end of an underflow episode (section 3.7).
 
 6.2 Regions
 -----------
