@@ -124,6 +124,8 @@ module vfa_tb;
   realtime      oh_change_time [4] = '{0.0, 0.0, 0.0, 0.0};
   int           boundary_seq = 0;
   logic         boundary_armed = 1'b0;
+  int           early_offers = 0;
+  logic         backlog_watch = 1'b0;
 
   int           monitor_errors;
   int           monitor_steps;
@@ -141,6 +143,8 @@ module vfa_tb;
   int           monitor_first_seq;
   int           monitor_old_after;
   int           monitor_vector_steps;
+  int           monitor_seq_before_run;
+  int           monitor_worst_backlog;
   longint       monitor_figure_bits;
   longint       monitor_figure_ps;
   logic [255:0] monitor_gap_log;
@@ -164,6 +168,8 @@ module vfa_tb;
     .oh_before_ok              (oh_before_ok),
     .boundary_seq              (boundary_seq),
     .boundary_armed            (boundary_armed),
+    .early_offers              (early_offers),
+    .backlog_watch             (backlog_watch),
     .errors                    (monitor_errors),
     .steps                     (monitor_steps),
     .rows_done                 (monitor_rows_done),
@@ -180,6 +186,8 @@ module vfa_tb;
     .first_seq_after_rise      (monitor_first_seq),
     .old_after_boundary        (monitor_old_after),
     .vector_steps              (monitor_vector_steps),
+    .seq_before_run            (monitor_seq_before_run),
+    .worst_backlog             (monitor_worst_backlog),
     .figure_bits               (monitor_figure_bits),
     .figure_ps                 (monitor_figure_ps),
     .gap_log                   (monitor_gap_log)
@@ -193,6 +201,40 @@ module vfa_tb;
     for (int j = 0; j < 4; j++) begin
       if (oh_before_ok[j] && $realtime > oh_change_time[j] + OH_SETTLE_NS)
         oh_before_ok[j] <= 1'b0;
+    end
+  end
+
+  // ==========================================================================
+  // Offers older than the run window
+  // ==========================================================================
+
+  // An entry taken by the gearbox is on the lanes within 176 cycles
+  // (specification section 3.11), plus 12 cycles of in-order row assembly
+  // in the monitor, two encoder pauses and about 10 ns for the write
+  // pointer to cross. An entry offered more than RUN_WINDOW_NS before a run
+  // of error entries shows up was therefore in the FIFO when the first
+  // entry of that run was taken, and no such entry may be left undelivered.
+  localparam real RUN_WINDOW_NS = 250.0;
+
+  realtime offer_time [$];
+  int      offer_seq [$];
+
+  always @(posedge clk_host) begin
+    if (backlog_watch && host_valid === 1'b1) begin
+      offer_time.push_back($realtime);
+      offer_seq.push_back(int'(seq_of({host_blk1, host_blk0})));
+    end
+  end
+
+  always @(negedge clk_core) begin
+    if (!backlog_watch) begin
+      offer_time.delete();
+      offer_seq.delete();
+    end
+    while (offer_time.size() > 0 && offer_time[0] < $realtime - RUN_WINDOW_NS) begin
+      early_offers = offer_seq[0] + 1;
+      void'(offer_time.pop_front());
+      void'(offer_seq.pop_front());
     end
   end
 
@@ -359,7 +401,8 @@ module vfa_tb;
     ENCODER_BURST,
     ENCODER_BURST_TO_RISE,
     ENCODER_FROM_READY,
-    ENCODER_HOLD
+    ENCODER_HOLD,
+    ENCODER_SINGLE
   } encoder_mode_t;
 
   encoder_mode_t encoder_mode = ENCODER_OFF;
@@ -375,7 +418,8 @@ module vfa_tb;
 
   // Requests follow 27 of every 32 cycles, as one run of 27 or spread
   // evenly. A pause stops the pattern counter, so the rule still holds
-  // across it.
+  // across it. ENCODER_SINGLE makes encoder_limit single requests, one
+  // every eighth cycle.
   always @(negedge clk_core) begin
     logic request;
     request = 1'b0;
@@ -409,6 +453,16 @@ module vfa_tb;
       end
       ENCODER_BURST: begin
         request = 1'b1;
+      end
+      ENCODER_SINGLE: begin
+        if (encoder_limit == 0) begin
+          encoder_mode = ENCODER_OFF;
+        end else begin
+          request = encoder_phase == 0;
+          encoder_phase = (encoder_phase + 1) % 8;
+          if (request)
+            encoder_limit--;
+        end
       end
       ENCODER_BURST_TO_RISE: begin
         request = 1'b1;
@@ -636,6 +690,32 @@ module vfa_tb;
       fail($sformatf("FIFO_LEVEL %0d outside %0d to %0d (%s)", level, low, high, what));
     else
       $display("NOTE %0.1f ns FIFO_LEVEL %0d (%s)", $realtime, level, what);
+  endtask
+
+  // A FIFO_LEVEL snapshot may be up to 1 us old, so a frozen level is
+  // polled until it is in range or that time has passed.
+  localparam real LEVEL_SNAPSHOT_NS = 1000.0;
+
+  task automatic check_backlog(input string what);
+    if (monitor_worst_backlog > 0)
+      fail($sformatf("run of error entries while %0d of the entries offered over %0.0f ns before were undelivered (%s)",
+                     monitor_worst_backlog, RUN_WINDOW_NS, what));
+  endtask
+
+  task automatic wait_level(input int low, input int high, input string what);
+    int      level;
+    realtime limit;
+    limit = $realtime + LEVEL_SNAPSHOT_NS + 4.0 * APB_PERIOD;
+    apb_read_value(REG_FIFO_LEVEL, level);
+    while (level < low || level > high) begin
+      if ($realtime > limit) begin
+        fail($sformatf("FIFO_LEVEL %0d outside %0d to %0d after %0.0f ns (%s)", level, low, high,
+                       LEVEL_SNAPSHOT_NS, what));
+        return;
+      end
+      apb_read_value(REG_FIFO_LEVEL, level);
+    end
+    $display("NOTE %0.1f ns FIFO_LEVEL %0d (%s)", $realtime, level, what);
   endtask
 
   task automatic check_irq_pin(input logic expected);
@@ -951,6 +1031,12 @@ module vfa_tb;
 
     underflow_dry();
     underflow_episodes();
+    for (int single = 1; single >= 0; single--) begin
+      underflow_resume(2, single);
+      underflow_resume(12, single);
+      underflow_resume(24, single);
+    end
+    underflow_random();
   endtask
 
   // ==========================================================================
@@ -1039,6 +1125,157 @@ module vfa_tb;
       fail($sformatf("only %0d runs of error entries with the host at 70%%", runs));
     apb_expect(REG_IRQ_STATUS, 32'h2, 32'h2);
     check_level(20, 45, "after the host at 102%");
+    check_counters(0, -1, 0);
+  endtask
+
+  // ==========================================================================
+  // Underflow episode ended while the writer waits
+  // ==========================================================================
+
+  // The FIFO runs dry and the encoder stops, so the writer waits at the
+  // lead limit. Exactly START_LEVEL entries are then offered, and the
+  // episode must end at the first word issued after requests resume. Every
+  // one of those entries comes out in order before the next run of error
+  // entries, which is a new episode. With single requests the FIFO still
+  // holds entries when STATUS is read.
+  task automatic underflow_resume(input int start_level, input logic single);
+    int    runs_before;
+    int    entries_before;
+    int    refill_seq;
+    int    singles;
+    int    status;
+    string variant;
+
+    if (single)
+      variant = $sformatf("START_LEVEL %0d, single requests", start_level);
+    else
+      variant = $sformatf("START_LEVEL %0d, 27 of 32", start_level);
+    underflow_start(start_level, 128000);
+    apb_write(REG_IRQ_ENABLE, 32'hF);
+    runs_before = monitor_error_runs;
+    backlog_watch = 1'b1;
+    wait_ns(1000.0);
+
+    // Host stops, FIFO runs dry
+    allow_error = 1'b1;
+    host_mode = HOST_IDLE;
+    wait_ns(600.0);
+    encoder_mode = ENCODER_OFF;
+    wait_ns(200.0);
+    refill_seq = host_seq_next;
+    if (monitor_last_seq != refill_seq - 1)
+      fail($sformatf("entry %0d delivered last before the encoder stopped, %0d offered (%s)",
+                     monitor_last_seq, refill_seq, variant));
+    if (monitor_error_runs != runs_before + 1)
+      fail($sformatf("%0d runs of error entries after the FIFO ran dry, expected 1 (%s)",
+                     monitor_error_runs - runs_before, variant));
+    apb_read_value(REG_STATUS, status);
+    if (!status[STATUS_UNDERFLOW_ACTIVE])
+      fail($sformatf("STATUS.UNDERFLOW_ACTIVE clear with the FIFO dry (%s)", variant));
+    check_counters(0, 1, 0);
+
+    // Refill to START_LEVEL, one entry every second clk_host edge
+    host_mode = HOST_HOLD;
+    for (int k = 0; k < start_level; k++) begin
+      @(negedge clk_host);
+      host_drive_entry();
+      @(negedge clk_host);
+      host_drive_idle();
+    end
+    host_mode = HOST_IDLE;
+    wait_level(start_level, start_level, $sformatf("refilled with the encoder stopped, %s", variant));
+    apb_read_value(REG_STATUS, status);
+    if (!status[STATUS_UNDERFLOW_ACTIVE])
+      fail($sformatf("STATUS.UNDERFLOW_ACTIVE clear before a word was issued (%s)", variant));
+    check_counters(0, 1, 0);
+    entries_before = monitor_entries_ok;
+
+    // Single requests, each letting the writer issue one word
+    if (single) begin
+      singles = start_level / 2 < 10 ? start_level / 2 : 10;
+      encoder_phase = 0;
+      encoder_limit = singles;
+      encoder_mode = ENCODER_SINGLE;
+      wait_ns(8.0 * core_period * singles + 50.0);
+      wait_level(start_level - singles, start_level - singles + 1,
+                 $sformatf("after the single requests, %s", variant));
+      apb_read_value(REG_STATUS, status);
+      if (status[STATUS_UNDERFLOW_ACTIVE])
+        fail($sformatf("STATUS.UNDERFLOW_ACTIVE set after the single requests with entries in the FIFO (%s)",
+                       variant));
+      check_counters(0, 1, 0);
+    end
+
+    // Drain with the host idle
+    encoder_phase = 0;
+    encoder_limit = -1;
+    encoder_mode = ENCODER_PATTERN;
+    wait_ns(600.0);
+    wait_level(0, 0, $sformatf("drained with the host idle, %s", variant));
+    if (monitor_entries_ok - entries_before != start_level || monitor_last_seq != refill_seq + start_level - 1)
+      fail($sformatf("%0d entries up to %0d delivered after the refill, expected %0d up to %0d (%s)",
+                     monitor_entries_ok - entries_before, monitor_last_seq, start_level,
+                     refill_seq + start_level - 1, variant));
+    if (monitor_error_runs != runs_before + 2)
+      fail($sformatf("%0d runs of error entries, expected 2 (%s)", monitor_error_runs - runs_before, variant));
+    if (monitor_seq_before_run != refill_seq + start_level - 1)
+      fail($sformatf("run of error entries after entry %0d, before entry %0d left the FIFO (%s)",
+                     monitor_seq_before_run, refill_seq + start_level - 1, variant));
+    apb_read_value(REG_STATUS, status);
+    if (!status[STATUS_UNDERFLOW_ACTIVE])
+      fail($sformatf("STATUS.UNDERFLOW_ACTIVE clear with the FIFO dry again (%s)", variant));
+    apb_expect(REG_IRQ_STATUS, 32'h2, 32'h7);
+    check_counters(0, 2, 0);
+    check_backlog(variant);
+    backlog_watch = 1'b0;
+  endtask
+
+  // ==========================================================================
+  // Underflow episodes in random traffic
+  // ==========================================================================
+
+  // The host rate changes at random between 60% and 105% of the payload
+  // rate, and the encoder pauses once a row, which leaves it 94% of the
+  // payload rate. Each fast segment is followed by a slow one of the same
+  // length, and the two rates average at most 92.5%, so the level cannot
+  // climb from one pair to the next and the FIFO never overflows. Every run
+  // of error entries must be counted as one episode. The host stops at the
+  // end, so the last episode lasts until it is on the lanes.
+  localparam int RANDOM_PAUSE_CYCLES = 8;
+
+  task automatic underflow_random();
+    int  runs_before;
+    int  runs;
+    int  count;
+    real length;
+
+    underflow_start(8, 128000);
+    runs_before = monitor_error_runs;
+    allow_error = 1'b1;
+    backlog_watch = 1'b1;
+    pause_cycles = RANDOM_PAUSE_CYCLES;
+    pause_enable = 1'b1;
+    repeat (10) begin
+      length = 100.0 + random_below(200);
+      host_rate(longint'(128000.0 * 100.0 / (80 + random_below(26))));
+      wait_ns(length);
+      host_rate(longint'(128000.0 * 100.0 / (60 + random_below(21))));
+      wait_ns(length);
+    end
+    pause_enable = 1'b0;
+    host_mode = HOST_IDLE;
+    wait_ns(1000.0);
+
+    runs = monitor_error_runs - runs_before;
+    apb_read_value(REG_UNDERFLOW_COUNT, count);
+    $display("NOTE %0.1f ns UNDERFLOW_COUNT %0d for %0d runs of error entries, worst backlog %0d entries",
+             $realtime, count, runs, monitor_worst_backlog);
+    if (count != runs)
+      fail($sformatf("UNDERFLOW_COUNT %0d for %0d runs of error entries in random traffic", count, runs));
+    if (runs < 20)
+      fail($sformatf("only %0d runs of error entries in random traffic", runs));
+    check_backlog("random traffic");
+    backlog_watch = 1'b0;
     check_counters(0, -1, 0);
   endtask
 

@@ -27,6 +27,8 @@ module vfa_tb_monitor
   input  logic [3:0]   oh_before_ok,
   input  int           boundary_seq,
   input  logic         boundary_armed,
+  input  int           early_offers,
+  input  logic         backlog_watch,
 
   output int           errors,
   output int           steps,
@@ -44,6 +46,8 @@ module vfa_tb_monitor
   output int           first_seq_after_rise,
   output int           old_after_boundary,
   output int           vector_steps,
+  output int           seq_before_run,
+  output int           worst_backlog,
   output longint       figure_bits,
   output longint       figure_ps,
   // last entry before and first entry after each of the first four gaps
@@ -75,6 +79,8 @@ module vfa_tb_monitor
   // ==========================================================================
   // State
   // ==========================================================================
+
+  localparam int NO_BACKLOG = -1000000;
 
   int     message_count = 0;
   int     reset_edges = 0;
@@ -127,6 +133,8 @@ module vfa_tb_monitor
     first_seq_after_rise = -1;
     old_after_boundary = 0;
     vector_steps = 0;
+    seq_before_run = -1;
+    worst_backlog = NO_BACKLOG;
     figure_bits = 0;
     figure_ps = 0;
     gap_log = '0;
@@ -241,8 +249,14 @@ module vfa_tb_monitor
       entries_error++;
       if (!allow_error)
         fail($sformatf("error entry in row %0d where none may appear", current_row));
-      if (!last_was_error)
+      // Entries offered before the run window and not yet delivered were
+      // waiting in the FIFO when this run was taken.
+      if (!last_was_error) begin
         error_runs++;
+        seq_before_run = last_seq;
+        if (backlog_watch && early_offers - (last_seq + 1) > worst_backlog)
+          worst_backlog = early_offers - (last_seq + 1);
+      end
       last_was_error = 1'b1;
       return;
     end
@@ -453,6 +467,8 @@ module vfa_tb_monitor
         oh_seen_new[j] = 1'b0;
     end
     oh_tracked = oh_now;
+    if (!backlog_watch)
+      worst_backlog = NO_BACKLOG;
 
     if (!rst_core_n) begin
       reset_edges++;
