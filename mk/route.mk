@@ -28,13 +28,14 @@ $(BUILD)/5_route.stamp: $(BUILD)/4_cts.odb FORCE
 		flow/scripts/shift_hold.tcl constraints/$(BLOCK)_shift.sdc,$(OPENROAD) $(ROUTE_ENV))
 
 $(BUILD)/5_2_eco.stamp: $(BUILD)/5_route.odb FORCE
-	$(call stamp,$< $(BUILD)/5_route.sdc $(COMMON) flow/scripts/eco.tcl constraints/$(BLOCK)_shift.sdc,$(OPENROAD))
+	$(call stamp,$< $(BUILD)/5_route.sdc $(COMMON) flow/scripts/eco.tcl flow/lib/eco_route.tcl \
+		constraints/$(BLOCK)_shift.sdc,$(OPENROAD))
 
 $(BUILD)/5_3_skew.stamp: $(BUILD)/5_2_eco.odb FORCE
 	$(call stamp,$< $(BUILD)/5_2_eco.sdc $(COMMON) flow/scripts/eco_skew.tcl,$(OPENROAD))
 
-$(BUILD)/6_final.stamp: $(BUILD)/5_3_skew.odb FORCE
-	$(call stamp,$< $(BUILD)/5_3_skew.sdc $(COMMON) constraints/$(BLOCK)_shift.sdc flow/scripts/final.tcl flow/scripts/gds.py,$(OPENROAD) klayout $(KLAYOUT))
+$(BUILD)/6_final.stamp: $(BUILD)/$(FINAL_IN).odb FORCE
+	$(call stamp,$< $(BUILD)/$(FINAL_IN).sdc $(COMMON) constraints/$(BLOCK)_shift.sdc flow/scripts/final.tcl flow/scripts/gds.py,$(OPENROAD) klayout $(KLAYOUT))
 
 $(BUILD)/6_final.picture.stamp: $(BUILD)/6_final.odb FORCE
 	$(call stamp,$< flow/scripts/picture.tcl,$(OPENROAD))
@@ -72,7 +73,7 @@ $(BUILD)/5_3_skew.odb: $(BUILD)/5_3_skew.stamp
 	$(call run,eco skew swap,SKEW_STEP=swap openroad -no_init -exit flow/scripts/eco_skew.tcl,$(BUILD)/5_3_skew.log)
 
 $(BUILD)/6_final.odb: $(BUILD)/6_final.stamp
-	$(call run,final,openroad -no_init -exit flow/scripts/final.tcl,$(BUILD)/6_final.log)
+	$(call run,final,FINAL_IN=$(FINAL_IN) openroad -no_init -exit flow/scripts/final.tcl,$(BUILD)/6_final.log)
 
 $(BUILD)/6_final.def $(BUILD)/6_final.v $(BUILD)/6_final.sdc $(BUILD)/6_final_shift.sdc \
 $(BUILD)/6_final.spef $(BUILD)/6_final.gds: $(BUILD)/6_final.odb ;

@@ -49,8 +49,10 @@ endef
 # ----------------------------------------------------------------------------
 # Parts
 # ----------------------------------------------------------------------------
+# The faults of the sign-off command plant their bugs in this checkout's
+# own placed database, which a functional ECO on a base layout does not use.
 signoff-build:
-	$(call signoff_part,build,$(MAKE) --no-print-directory final)
+	$(call signoff_part,build,$(MAKE) --no-print-directory final synth place)
 
 # Only SIGNOFF PASS passes. OPEN exits 0 but leaves pending items, and the
 # design is not signed off with them. The configuration names the files in
@@ -80,7 +82,7 @@ signoff-own-checks:
 # the final one.
 signoff-floorplan:
 	$(call signoff_part,floorplan,$(MAKE) --no-print-directory check-floorplan \
-		FLOORPLAN_DB=$(BUILD)/2_floorplan.odb PLACED_DB=$(FINAL_ODB))
+		FLOORPLAN_DB=$(FLOORPLAN_BUILD)/2_floorplan.odb PLACED_DB=$(FINAL_ODB))
 
 # The hand-off views and their checks, two sessions at a time
 signoff-handoff:

@@ -7,7 +7,8 @@ source flow/lib/openroad.tcl
 set ::clock_tree_built 1
 set reports $build/reports
 file mkdir $reports
-load_stage $build/5_3_skew.odb $build/5_3_skew.sdc
+set input $::env(FINAL_IN)
+load_stage $build/$input.odb $build/$input.sdc
 
 # ----------------------------------------------------------------------------
 # Filler
@@ -40,7 +41,7 @@ foreach lib [[ord::get_db] getLibs] {
 }
 write_verilog -remove_cells $physical_only $build/6_final.v
 
-file copy -force $build/5_3_skew.sdc $build/6_final.sdc
+file copy -force $build/$input.sdc $build/6_final.sdc
 file copy -force $sdc_shift $build/6_final_shift.sdc
 
 # ----------------------------------------------------------------------------
