@@ -29,13 +29,24 @@ base-build:
 	@test -z "$$(git -C $(BASE_TREE) status --porcelain)" || { echo "base: $(BASE_TREE) has local changes"; exit 1; }
 	$(MAKE) -C $(BASE_TREE) --no-print-directory build/$(BLOCK)/5_3_skew.odb THREADS=$(BASE_THREADS)
 
-$(BASE_BUILD)/5_3_skew.odb $(BASE_BUILD)/5_3_skew.sdc $(BASE_BUILD)/2_floorplan.odb: base-build ;
+$(BASE_BUILD)/1_synth.v $(BASE_BUILD)/2_floorplan.odb $(BASE_BUILD)/5_3_skew.odb $(BASE_BUILD)/5_3_skew.sdc \
+$(BASE_BUILD)/5_3_skew.spef: base-build ;
 
 $(BUILD)/5_4_function.stamp: base-build
-	$(call stamp,$(BASE_BUILD)/5_3_skew.odb $(BASE_BUILD)/5_3_skew.sdc $(COMMON) flow/lib/eco_route.tcl \
-		flow/scripts/eco_function.tcl,$(OPENROAD) $(LAYOUT_BASE))
+	$(call stamp,$(BASE_BUILD)/5_3_skew.odb $(BASE_BUILD)/5_3_skew.sdc $(BASE_BUILD)/5_3_skew.spef $(COMMON) \
+		flow/lib/eco_episode.tcl flow/lib/eco_route.tcl flow/scripts/eco_function.tcl,$(OPENROAD) $(LAYOUT_BASE))
 
 $(BUILD)/5_4_function.odb: $(BUILD)/5_4_function.stamp
 	$(call run,function eco,ECO_BASE=$(BASE_BUILD) openroad -no_init -exit flow/scripts/eco_function.tcl,$(BUILD)/5_4_function.log)
 
 $(BUILD)/5_4_function.sdc: $(BUILD)/5_4_function.odb ;
+
+# The base's synthesised netlist with the same edit, for the equivalence
+# check of the sign-off command
+$(BUILD)/1_synth_eco.stamp: base-build
+	$(call stamp,$(BASE_BUILD)/1_synth.v $(COMMON) flow/lib/eco_episode.tcl flow/scripts/eco_netlist.tcl,$(OPENROAD) $(LAYOUT_BASE))
+
+$(BUILD)/1_synth_eco.v: $(BUILD)/1_synth_eco.stamp
+	$(call run,netlist eco,ECO_BASE=$(BASE_BUILD) openroad -no_init -exit flow/scripts/eco_netlist.tcl,$(BUILD)/1_synth_eco.log)
+
+SIGNOFF_SYNTH := $(if $(LAYOUT_BASE),$(BUILD)/1_synth_eco.v,$(BUILD)/1_synth.v)

@@ -52,7 +52,7 @@ endef
 # The faults of the sign-off command plant their bugs in this checkout's
 # own placed database, which a functional ECO on a base layout does not use.
 signoff-build:
-	$(call signoff_part,build,$(MAKE) --no-print-directory final synth place)
+	$(call signoff_part,build,$(MAKE) --no-print-directory final $(SIGNOFF_SYNTH) place)
 
 # Only SIGNOFF PASS passes. OPEN exits 0 but leaves pending items, and the
 # design is not signed off with them. The configuration names the files in
