@@ -57,7 +57,8 @@ meet in shift mode (R14 Clock Trees: Leaf and Port Balance, section 2).
 
 The trunk latency and the setup slack of each gate enable are given in the
 following table, from the own clock and gate checks on the routed and
-extracted database of run R28. Trunk latency runs from the clk_core port to
+extracted database of run R30, which keeps R28's trees and gave the same
+trunk figures. Trunk latency runs from the clk_core port to
 the gate's clock pin.
 
 ==========  =============  ==============  ===============
@@ -98,7 +99,8 @@ its flops within 317.1 ps with 32.8 ps of skew at SS.
 4. Open Items
 =============
 
-* Insertion and skew margins of clk_core. R28 meets the limits after
+* Insertion and skew margins of clk_core. R28 and R30, whose functional
+  ECO left every clock cell in place, meet the limits after
   extraction with 14.2 ps of insertion at SS and 4.8 ps of skew at FF. The
   clock stage estimated an insertion of 320.4 ps and a skew of 43.4 ps at
   SS. Extracted, the routed trees reached 335.8 ps and 67.4 ps at SS, under

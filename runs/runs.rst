@@ -14,7 +14,7 @@ ECO trials E17 on the R16 database, and runs/r18_closure.rst for R18 and
 the ECO trials E18 and E19 on the R17 database, and runs/r19_closure.rst for
 R19 and the clock balance trial R19c on its routed database, and
 runs/r20_power_recovery.rst for R20 to R27 and their power estimates, and
-runs/r28_repairs.rst for R28. Slack is at
+runs/r28_repairs.rst for R28, and runs/r30_episode_eco.rst for R29 to R31. Slack is at
 SS with 5% OCV and the clock uncertainties; before the clock tree it rests
 on ideal clocks and placement wire estimates. Hold, overflow and DRC are blank where the stage was not
 reached.
@@ -80,4 +80,14 @@ R27    ICGx5 column gates,          clock tree  -            -            -     
 R28    release 1.0 flow, repaired   routed      +34.9        0            +4.3    0            0      11,142
        RTL, ECO swap within 10 ps,
        skew stage (release 1.1)
+R29    release 1.1 flow on the      clock tree  +1.5         0            -50.8   -            -      -
+       RTL with the episode-end     (stopped)   (tree)
+       repair, empty folder
+R30    functional ECO on R28's      routed      +34.9        0            +8.0    0            0      11,142
+       skew-stage database, one
+       NAND2 and 3 hold buffers
+       (release 1.2)
+R31    release 1.1 base rebuilt     detailed    -            -            -       0            0      -
+       from an empty folder         route
+       (stopped in its ECO stage)   (= R28)
 =====  ===========================  ==========  ===========  ===========  ======  ===========  =====  ===========
