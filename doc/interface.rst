@@ -212,7 +212,10 @@ overflow at the nominal rates (specification section 3.9).
 
 FIFO_LEVEL is the number of entries held, as seen on the read side. It is a
 snapshot taken by a handshake with clk_core that repeats continuously, so a
-read returns a value not older than 1 us.
+read returns a value not older than 1 us while neither rst_core_n nor
+rst_apb_n is low. While rst_core_n is low no snapshot is taken. A read then
+returns 0 when rst_core_n has been low since the power-up, and otherwise the
+last snapshot before the reset or 0, by the phase of the handshake.
 
 3. Concurrent Requests
 ======================
@@ -261,6 +264,14 @@ The cases of the register file are listed in the following table.
        the new value.
      - ``test=same_cycle``, UNDERRUN_COUNT and IRQ_STATUS at P(3) and P(4),
        STATUS.READY at P(2) and P(3)
+   * - FIFO_LEVEL read while ``rst_core_n`` is low
+     - 0 when ``rst_core_n`` has been low since the power-up, and 0 after it
+       ends until an entry is written. After a reset in traffic, the last
+       snapshot before the reset or 0 (section 2.5).
+     - ``test=registers``, power-up with ``rst_core_n`` ended last, 20 reads
+       in the reset and 20 after it; every FIFO_LEVEL read of every run is
+       checked against the 64 entries of the FIFO. The reset in traffic is
+       not read.
    * - Event on a counter that holds 0xFFFF
      - The counter stays at 0xFFFF. The IRQ_STATUS bit is set.
      - none; 65,535 events do not fit a bench run

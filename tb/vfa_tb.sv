@@ -530,6 +530,8 @@ module vfa_tb;
       fail($sformatf("APB read of %h: pslverr %b, expected %b", address, slverr, error_expected));
     if ($isunknown(data))
       fail($sformatf("APB read of %h returned unknown bits", address));
+    if (address == REG_FIFO_LEVEL && data > FIFO_ENTRIES)
+      fail($sformatf("FIFO_LEVEL %0d above the %0d entries of the FIFO", data, FIFO_ENTRIES));
   endtask
 
   task automatic apb_expect(input logic [11:0] address, input logic [31:0] expected,
@@ -1890,6 +1892,32 @@ module vfa_tb;
 
     power_up(40.0, 40.0, 5);
     repeat (8) @(negedge clk_apb);
+    check_reset_values();
+
+    // A power-up at which rst_core_n ends last. FIFO_LEVEL is read while the
+    // core domain is still in reset and after it ends; no entry has been
+    // written, so each read returns 0, the reset value.
+    rst_core_n = 1'b0;
+    rst_host_n = 1'b0;
+    rst_apb_n = 1'b0;
+    repeat (6) @(posedge clk_apb);
+    @(negedge clk_apb);
+    rst_apb_n <= 1'b1;
+    @(negedge clk_host);
+    rst_host_n <= 1'b1;
+    for (int phase = 0; phase < 2; phase++) begin
+      if (phase == 1) begin
+        @(negedge clk_core);
+        rst_core_n <= 1'b1;
+      end
+      for (int j = 0; j < 20; j++) begin
+        string when_read;
+        when_read = phase == 0 ? "with rst_core_n low" : "after rst_core_n ends";
+        apb_read_value(REG_FIFO_LEVEL, value);
+        if (value != 0)
+          fail($sformatf("FIFO_LEVEL %0d at read %0d %s, no entry written", value, j, when_read));
+      end
+    end
     check_reset_values();
 
     // A write started in reset waits for its end and then completes.

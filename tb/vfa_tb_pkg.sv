@@ -41,6 +41,8 @@ package vfa_tb_pkg;
   // Register map
   // ==========================================================================
 
+  localparam int FIFO_ENTRIES            = 64;
+
   localparam logic [11:0] REG_ID              = 12'h000;
   localparam logic [11:0] REG_CTRL            = 12'h004;
   localparam logic [11:0] REG_STATUS          = 12'h008;
