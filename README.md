@@ -27,6 +27,14 @@ with a functional ECO of one NAND2 gate and three hold buffers (section
 Release 1.2). Releases 1.1 (`cfd3c5f`, layout R28) and 1.0 (`02bc5e2`,
 layout R19) stay buildable from their own commits.
 
+Release 1.3 is in progress: the same RTL and layout flow as release 1.2,
+with one more bench test (commit `fcf2369`, section Tests Added Since
+Release 1.2). Its `make signoff` from an empty build folder has not ended
+yet, so release 1.2 is the signed-off design, and the figures below are
+those of release 1.2. At `fcf2369` the sign-off command's lock, design,
+bench, coverage and mutant checks passed (bench 17 of 17 items, the same
+four surviving mutants).
+
 Each repair since release 1.0 is tested in the testbench by a test that
 fails on the RTL before it:
 
@@ -43,6 +51,22 @@ On the RTL of release 1.1 the new test fails with 36 errors, among them
 START_LEVEL 24, single requests)` and `UNDERFLOW_COUNT 39 for 41 runs of
 error entries in random traffic`; `underflow_dry` and `underflow_episodes`
 pass on both RTLs.
+
+### Tests Added Since Release 1.2
+
+A fault that passed every bench run is listed with the test that now
+catches it. The RTL is unchanged.
+
+| Fault | Test (run, case) | Result with the fault |
+|---|---|---|
+| The level snapshot is set to all ones, not zero, when the read side is cleared (`vfa_fifo_rd`, `snapshot_q <= '1`) | `test=registers`: a power-up at which `rst_core_n` ends last, with FIFO_LEVEL read 20 times in the core reset and 20 times after it, each expected 0; and every FIFO_LEVEL read of every run checked against the 64 entries of the FIFO (`fcf2369`) | `test=registers` fails with 40 errors, among them `FIFO_LEVEL 127 at read 1 with rst_core_n low, no entry written`; the other eleven runs pass |
+
+The register file samples the snapshot at the end of `rst_apb_n` and then
+again once the handshake with clk_core has gone round, which it cannot
+while `rst_core_n` is low. Before this test no run read FIFO_LEVEL in that
+window. A FIFO_LEVEL read during a core reset in traffic, which returns the
+last snapshot before the reset or 0 (interface section 2.5), is not read
+by any run.
 
 ![Routed vihren_fa, run R30](runs/r30_route.png)
 
