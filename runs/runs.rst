@@ -14,7 +14,8 @@ ECO trials E17 on the R16 database, and runs/r18_closure.rst for R18 and
 the ECO trials E18 and E19 on the R17 database, and runs/r19_closure.rst for
 R19 and the clock balance trial R19c on its routed database, and
 runs/r20_power_recovery.rst for R20 to R27 and their power estimates, and
-runs/r28_repairs.rst for R28, and runs/r30_episode_eco.rst for R29 to R31. Slack is at
+runs/r28_repairs.rst for R28, and runs/r30_episode_eco.rst for R29 to R31, and
+runs/r32_release_attempt.rst for R32. Slack is at
 SS with 5% OCV and the clock uncertainties; before the clock tree it rests
 on ideal clocks and placement wire estimates. Hold, overflow and DRC are blank where the stage was not
 reached.
@@ -90,4 +91,7 @@ R30    functional ECO on R28's      routed      +34.9        0            +8.0  
 R31    release 1.1 base rebuilt     detailed    -            -            -       0            0      -
        from an empty folder         route
        (stopped in its ECO stage)   (= R28)
+R32    release 1.3 from an empty    detailed    -            -            -       -            0      -
+       folder (stopped in the       route of
+       base for its run time)       the base
 =====  ===========================  ==========  ===========  ===========  ======  ===========  =====  ===========

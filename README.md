@@ -27,13 +27,19 @@ with a functional ECO of one NAND2 gate and three hold buffers (section
 Release 1.2). Releases 1.1 (`cfd3c5f`, layout R28) and 1.0 (`02bc5e2`,
 layout R19) stay buildable from their own commits.
 
-Release 1.3 is in progress: the same RTL and layout flow as release 1.2,
-with one more bench test (commit `fcf2369`, section Tests Added Since
-Release 1.2). Its `make signoff` from an empty build folder has not ended
-yet, so release 1.2 is the signed-off design, and the figures below are
-those of release 1.2. At `fcf2369` the sign-off command's lock, design,
-bench, coverage and mutant checks passed (bench 17 of 17 items, the same
-four surviving mutants).
+Release 1.3 was not made. It has the RTL and layout flow of release 1.2
+and one more bench test (commit `fcf2369`, section Tests Added Since
+Release 1.2), so release 1.2 stays the signed-off design, and the figures
+below are those of release 1.2. Its `make signoff` from an empty build
+folder (run R32, runs/r32_release_attempt.rst) was stopped in the base
+layout: on this machine the stages run 1.5 to 2.4 times longer than on the
+machine of release 1.2 (detailed route 10,706 s against 4,507 s), and the
+whole chain would take about nine hours, longer than a working session.
+At `fcf2369` the sign-off command's lock, design, bench, coverage and
+mutant checks passed (bench 17 of 17 items, the same four surviving
+mutants), and its gate-level check passed every run on the synthesised
+netlist of R32's base with the functional ECO; the final netlist was not
+built.
 
 Each repair since release 1.0 is tested in the testbench by a test that
 fails on the RTL before it:
